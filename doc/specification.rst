@@ -1,0 +1,476 @@
+Melaleuca-IPT specification
+===========================
+
+Melaleuca-IPT is the impact-parameter tau tagger of the Level-1 track trigger
+processor. The processor carries two instances, and each instance takes every
+other event. Tracks arrive on the track link cone by cone and are stored in
+pairs in one of two event buffers. When the fitted primary vertex of the event
+arrives, the replay unit reads the stored event back at two tracks per cycle
+into two identical lanes. Each lane forms the signed transverse and
+longitudinal impact parameters of its track and their variances, bins both
+significances in the log domain and reads a likelihood for the track from a
+table. A sorting network orders each cone by likelihood, and the combiner sums
+the three leading likelihoods and compares the sums with programmed
+thresholds. One result for each cone leaves on the east edge.
+
+The block is hardened flat on ASAP7 at 943 ps (1.06 GHz) at the SS corner
+(0.63 V, 100 C). The top module is ``melaleuca_ipt``. The ports, registers and
+the outcome of every conflict seen at the ports are given in
+:doc:`interface`.
+
+Parameters
+----------
+
+``CONE_TRACKS`` is the cone capacity, a parameter of ``melaleuca_ipt`` legal from
+10 to 16. It sets the sorter,
+the replay length, the slot fields and the width of ``res_order``. The values
+that follow from it are these.
+
+============================ ============================== ===============
+name                         value                          at 16
+============================ ============================== ===============
+``WORDS_PER_CONE`` (P)       ceil(``CONE_TRACKS`` / 2)      8
+``REPLAY_WORDS``             8 P                            64
+slot index                   4 bits                         0 to 15
+track count of a cone        5 bits                         0 to 16
+``res_order``                4 x ``CONE_TRACKS`` bits       64
+============================ ============================== ===============
+
+The chosen value and the cell counts that decided it are recorded in the run
+records.
+
+Clocks, modes and resets
+------------------------
+
+======== ======== ========= ==============================================
+clock    port     period    domain
+======== ======== ========= ==============================================
+``clk``  ``clk``  0.943 ns  link, buffers, replay, lanes, sorter, combiner
+``hclk`` ``hclk`` 4.0 ns    AHB-Lite slave and its registers
+======== ======== ========= ==============================================
+
+The two clocks are asynchronous. In the ``func`` mode both run at their
+periods. In the ``shift`` mode both run at 5.0 ns, ``scan_en`` and
+``scan_mode`` are 1, and the functional inputs are held by the tester.
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
+are active low and are released synchronously to their own clock, so each is
+registered once at the port and used as a synchronous reset. No ASAP7 scan
+flip-flop has an asynchronous reset. Datapath registers have no reset, because
+a valid bit travels with every track. While a domain is in reset every clock
+gate of that domain is enabled, so the reset reaches registers whose stage is
+stalled.
+
+A transfer presented in the first clock cycle in which the reset pin of its
+domain is sampled high is accepted: a link word, a vertex strobe or an AHB
+address phase. It is then subject to the normal rules below (a link word
+outside an event is dropped, for example). :doc:`interface` lists what each
+port does while the other domain is in reset.
+
+The enable
+----------
+
+The ``clk`` pipeline advances on one enable, ``en``, which is ``trk_valid``
+registered at the west edge. Every pipeline register of the replay, lanes,
+sorter and combiner, and the read side of the buffers, loads only at a rising
+edge of ``clk`` at which ``en`` is high (an enabled edge). Latency and
+throughput are counted in enabled edges. With a link word on 15 of 16 cycles,
+or on 3 of 4, the block gives identical results at identical word counts.
+
+``en`` is a single-cycle path with no multicycle exception. The port register
+is replicated once for each region (link and buffers, lane 0, lane 1, sorter
+and combiner), and each copy drives only the clock-gate enables and SRAM
+controls of its region.
+
+The port registers of the vertex and AHB inputs, and the output registers of
+the strobes, sample on every clock, not on enabled edges.
+
+Word formats
+------------
+
+All fields are two's complement unless marked unsigned. Bit 0 is the least
+significant bit.
+
+Track word
+~~~~~~~~~~
+
+A link word with ``trk_header`` low is a track word on ``trk_data``.
+
+=========== ============== ========== ===========================================
+bits        field          format     meaning
+=========== ============== ========== ===========================================
+15:0        ``phi``        unsigned   azimuth, binary angle units (2^16 a turn)
+31:16       ``tanl``       signed     tan lambda, LSB 2^-12
+47:32       ``d0``         signed     transverse impact parameter, LSB L
+63:48       ``z0``         signed     longitudinal position, LSB L
+79:64       ``rinv``       signed     signed curvature
+87:80       ``var_d0``     unsigned   variance of ``d0``
+95:88       ``var_phi``    unsigned   variance of ``phi``
+103:96      ``cov_d0phi``  signed     covariance of ``d0`` and ``phi``
+111:104     ``var_z0``     unsigned   variance of ``z0``
+119:112     ``var_tanl``   unsigned   variance of ``tanl``
+127:120     ``cov_z0tanl`` signed     covariance of ``z0`` and ``tanl``
+=========== ============== ========== ===========================================
+
+L is the length unit of the link (1 um). The covariance terms are scaled so
+that the shifts in the lane arithmetic below align them.
+
+Header word
+~~~~~~~~~~~
+
+A link word with ``trk_header`` high opens a cone.
+
+=========== ============== ========== ===========================================
+bits        field          format     meaning
+=========== ============== ========== ===========================================
+15:0        ``axis_phi``   unsigned   cone axis azimuth, binary angle units
+31:16       ``axis_tanl``  signed     cone axis tan lambda, LSB 2^-12
+39:32       ``tag``        unsigned   event tag, repeated on ``vtx_tag``
+42:40       ``cone``       unsigned   cone index, 0 to 7
+43          ``first``                 set on the first header of an event
+127:44      reserved                  ignored
+=========== ============== ========== ===========================================
+
+``trk_last`` marks the last word of an event, on a track word or a header
+word.
+
+Vertex
+~~~~~~
+
+========== ========= ==================================================
+port       format    meaning
+========== ========= ==================================================
+vtx_z      signed    z of the primary vertex, LSB L
+vtx_zvar   unsigned  variance of the vertex z
+vtx_tag    unsigned  tag of the event that the vertex belongs to
+========== ========= ==================================================
+
+Beamspot table entry
+~~~~~~~~~~~~~~~~~~~~
+
+The beamspot table of each lane has 256 entries of 64 bits, addressed by
+``phi[15:8]`` of the track. The AHB host computes the entries from the
+beamspot position and tilt.
+
+======= ====== ======== ==============================================
+bits    field  format   use
+======= ====== ======== ==============================================
+15:0    J0     signed   beam offset at z = 0
+31:16   J1     signed   beam slope
+47:32   J2     signed   path length at z = 0
+63:48   J3     signed   path slope
+======= ====== ======== ==============================================
+
+Likelihood table entry
+~~~~~~~~~~~~~~~~~~~~~~
+
+The likelihood table of each lane has 256 entries of 128 bits, addressed by
+``{bin_xy, bin_z}`` (``bin_xy`` in address bits 7:4). Each entry holds eight
+16-bit signed likelihood-ratio values, one for each track class; class ``k``
+is in bits ``16k+15:16k``.
+
+Event buffers
+-------------
+
+Each event buffer is a ``fakeram7_64x256`` macro with eight axis registers,
+eight track counts, a tag and a state: empty, filling, full or replaying.
+
+Track ``t`` of cone ``c`` is stored at word ``c * P + t / 2`` (integer
+division), in the low half (bits 127:0) when ``t`` is even and in the high half
+(bits 255:128) when it is odd. An even track is held in a register until its
+odd partner arrives, and the pair is written in one cycle. A held even track
+with no partner is written alone, with an undefined high half, on the next
+header, on ``trk_last`` or when the next track overflows the cone. The track
+count marks the odd half empty. Words of cones that received fewer tracks, and
+words of cones that received no header, keep stale contents, which the track
+counts exclude.
+
+Link rules
+~~~~~~~~~~
+
+The link logic processes one word at each enabled edge. Outside an event it
+waits for a header with ``first`` set. The following list gives the outcome of
+every word.
+
+#. A header with ``first`` set opens an event. If an event was open, it had no
+   ``trk_last``: its buffer returns to empty and ``trk_ovf_event`` is strobed.
+   The new event takes an empty buffer, which becomes filling, with all eight
+   track counts cleared, the header's tag stored, and the header processed as
+   in rule 3. If no buffer is empty (one is full and one is replaying, or a
+   halt is requested), the event is dropped up to its ``trk_last``, the full
+   and replaying buffers stay untouched, and ``trk_ovf_event`` is strobed
+   once.
+#. Any other word outside an event is dropped. The first word of each run of
+   such words strobes ``trk_ovf_event``. This covers the remainder of an event
+   that was cut by a reset or a halt.
+#. A header inside an event opens cone ``cone`` if ``cone`` is greater than
+   the index of every cone opened before in this event; its axis is stored,
+   and the held even track, if any, is written. A header whose index is not
+   greater is a cone overflow: it and the tracks that follow it up to the next
+   header are dropped, and each dropped word strobes ``trk_ovf_cone``.
+#. A track word inside a cone is stored as track ``t`` = the cone's count, and
+   the count is incremented, while ``t`` is below ``CONE_TRACKS``. A further
+   track is dropped and strobes ``trk_ovf_cone``.
+#. A track word inside an event before its first cone is opened cannot occur,
+   because the first header opens a cone.
+#. ``trk_last`` closes the event after its word is processed: the held even
+   track, if any, is written and the buffer becomes full. If the other buffer
+   is full at that moment, the other event has lost its vertex. That buffer
+   returns to empty and ``trk_ovf_event`` is strobed.
+
+Two full buffers therefore never coexist. Each strobe of ``trk_ovf_event`` or
+``trk_ovf_cone`` is one clock cycle long, so two strobes of one kind are never
+merged; on the word that triggers two reasons (rules 1 and 6 cannot
+coincide, rules 1 and 2 can) a single strobe is given.
+
+Vertex rules
+~~~~~~~~~~~~
+
+``vtx_valid`` is a one-cycle strobe. The vertex port registers sample it on
+every clock, and a pending flag holds the vertex until the next enabled edge,
+at which it is accepted or dropped. A second strobe while a vertex is pending
+is dropped and counted. At that enabled edge the vertex is accepted when all
+of the following hold, and is dropped and counted otherwise:
+
+* no halt is requested,
+* no replay is active,
+* the one full buffer exists and its tag equals ``vtx_tag``.
+
+An accepted vertex writes one of two vertex operand sets, chosen by a bit that
+toggles with every accepted vertex, and starts the replay of the full buffer,
+which becomes replaying. Every pair carries the index of its operand set down
+the lanes, so a vertex accepted while the previous event is still in the lanes
+does not change that event's operands.
+
+Replay
+~~~~~~
+
+The replay reads words 0 to ``REPLAY_WORDS - 1`` of the buffer, one at each
+enabled edge, whatever the cone sizes. Track ``t`` of cone ``c`` is valid when
+``t`` is below the count of cone ``c``. Lane 0 takes the low half (the even
+track ``2w``) and lane 1 the high half (the odd track ``2w + 1``) of word
+``w``. For each track the replay gives the lane two sign bits measured against
+the cone axis:
+
+* ``sign_phi`` is bit 15 of ``phi - axis_phi`` (16-bit modular difference);
+* ``sign_tanl`` is the sign of the 17-bit difference ``tanl - axis_tanl``.
+
+The buffer becomes empty once its last word has been read, and a further
+vertex can be accepted at the next enabled edge.
+
+Lane arithmetic
+---------------
+
+Every product keeps its full width. ``z`` is ``vtx_z`` and ``zvar`` is
+``vtx_zvar`` of the pair's operand set, and ``bvar`` is the transverse beam
+variance register. ``<<`` is a shift to the left by the given number of bits.
+
+=============== ============================================== ========
+value           definition                                     width
+=============== ============================================== ========
+``bxy``         (J0 << 16) + z * J1                            33
+``l``           (J2 << 16) + z * J3                            33
+``dxy``         (d0 << 16) - bxy                               34
+``dz``          ((z0 - z) << 28) - tanl * l                    50
+``cxy``         l * cov_d0phi                                  41
+``cz``          l * cov_z0tanl                                 41
+``l2``          l * l                                          66
+``var_xy``      (var_d0 << 28) + (cxy << 17) + l2 * var_phi    75
+                + (bvar << 24)
+``var_z``       (var_z0 << 28) + (cz << 17) + l2 * var_tanl    75
+                + (zvar << 24)
+=============== ============================================== ========
+
+The widths are those of the signed results. The multipliers are radix-4 Booth
+with trees of 4:2 compressors, after Fahmy, *Computer Arithmetic: The big
+summation*, sections "The [4 : 2] compressor" and "Binary trees". The pipeline
+register after a tree holds the product in carry-save form, and the
+carry-propagate adder is the next stage. A chained product takes a
+carry-save operand only as its multiplicand, because Booth recoding needs a
+binary multiplier. ``l`` therefore passes a carry-propagate stage of its own
+before the squarer. The terms of ``var_xy`` and ``var_z`` other than the
+product are added as further rows of the last tree.
+
+Significance bins
+~~~~~~~~~~~~~~~~~
+
+For an unsigned value ``x``, ``lg(x)`` is 0 when ``x`` is 0. Otherwise, with
+``e`` the position of the leading one and ``m`` the two bits below it (bits
+below bit 0 taken as 0), ``lg(x) = 4e + m``. ``lg`` is four times a truncated
+base-2 logarithm.
+
+A negative variance, which only inconsistent covariance terms can give, is
+taken as 0. For each impact parameter:
+
+=========== ====================================================================
+value       definition
+=========== ====================================================================
+``g_xy``    2 lg(\|dxy\|) - lg(var_xy) + 8
+``g_z``     2 lg(\|dz\|) - lg(var_z) - 88
+``mag``     ``g`` shifted right by 3 with sign (floor of g / 8), limited to 0..7
+``sign``    sign bit of the impact parameter XOR the axis sign bit
+``bin``     {``sign``, ``mag``}, 4 bits
+=========== ====================================================================
+
+``sign_phi`` goes with ``dxy`` and ``sign_tanl`` with ``dz``. ``mag`` is the
+truncated base-2 logarithm of the significance, plus one, so bin 0 holds
+significances below 1 and bin 7 those of 64 and more.
+
+Likelihood and key
+~~~~~~~~~~~~~~~~~~
+
+The track class is ``k = 2 * min(3, |rinv| >> 12) + (|tanl| >= 4096)``, where
+``|rinv|`` and ``|tanl|`` are exact magnitudes (``|-32768|`` is 32768). The
+likelihood is ``llr = entry_k * 8``, a 19-bit signed value, so that three
+likelihoods can reach both 18-bit saturation limits. The 20-bit sort key is
+``{1, llr ^ 0x40000}`` (offset binary) for a valid track and 0 for an empty
+slot, so every valid track sorts above every empty slot.
+
+Sorter
+------
+
+The sorter collects the keys of one cone, slot ``t`` holding track ``t``,
+together with each slot's 4-bit index. The network is Batcher's odd-even merge
+sort on ``n = CONE_TRACKS`` inputs, with the comparators given by this loop
+(the standard iterative form), each pair ``(a, b)`` with ``a < b``::
+
+    for p = 1, 2, 4, ... while p < n
+      for k = p, p/2, ... 1
+        for j = k mod p; j <= n - 1 - k; j += 2k
+          for i = 0 .. min(k - 1, n - j - k - 1)
+            if floor((i + j) / 2p) == floor((i + j + k) / 2p)
+              compare (i + j, i + j + k)
+
+Each (p, k) pair is one level, ten levels for 9 to 16 inputs, and the network
+has 63 comparators at 16. A comparator moves the larger key to position
+``a``; it exchanges the two entries only when the key at ``b`` is strictly
+greater, so equal keys keep their order. Two levels form one pipeline stage.
+``res_order`` lists the slot indices from position 0 (largest) upwards, position
+``r`` in bits ``4r+3:4r``.
+
+Combiner
+--------
+
+``L_r`` is the likelihood of the entry at position ``r`` when it is a valid
+track, and 0 otherwise. The three prefix sums are exact and saturated once to
+the 18-bit signed range, -131072 to 131071:
+
+* ``s1 = sat(L_0)``
+* ``s2 = sat(L_0 + L_1)``
+* ``s3 = sat(L_0 + L_1 + L_2)``
+
+``res_pass[i]`` is set when the sum ``s(i+1)`` is at least threshold ``i``
+(18-bit signed), and ``res_sum`` is ``s3``. For a cone with no valid track,
+``res_empty`` is set and ``res_pass`` and ``res_sum`` are 0.
+
+Results
+-------
+
+Each replayed event gives eight results, one for each cone slot in cone order,
+``P`` enabled edges apart. ``res_valid`` is a one-cycle strobe: its register
+loads on every clock with the result event ANDed with ``en``. The other result
+ports are loaded with it and hold their values until the next result.
+
+Pipeline and latency
+--------------------
+
+Enabled edges are numbered from the vertex strobe. Edge 0 is the rising edge
+of ``clk`` at which ``vtx_valid`` is sampled high, and edge ``n`` is the
+``n``-th enabled edge after it. The latency of an event is the number of the
+enabled edge at which ``res_valid`` of its cone 7 is loaded. For a full event
+with ``CONE_TRACKS`` = 16 it is exactly 89 enabled edges, against the limit of
+92.
+
+``w`` is the word index of a pair and ``e(c) = 18 + c P + P - 1`` is the edge
+at which the sort key of the last pair of cone ``c`` is loaded.
+
+===================== ================================= ======================
+enabled edge          register loaded                   unit
+===================== ================================= ======================
+1                     vertex accepted, word 0 addressed ``replay``
+2                     buffer SRAM captures word 0       ``event_buffer``
+3                     read data, valid and sign bits    ``replay``
+4 + w                 lane input of pair ``w``          ``replay``
+18 + w                sort key of pair ``w``            ``lane`` (14 stages)
+e(c) + 1 to e(c) + 5  sorter stages 1 to 5              ``sorter`` (5 stages)
+e(c) + 6, e(c) + 7    combiner stages 1 and 2           ``combiner``
+e(c) + 8              result registers of cone ``c``    ``result_out``
+===================== ================================= ======================
+
+At ``CONE_TRACKS`` = 16 the last pair (w = 63) reaches the sort key at edge 81,
+and cone 7 leaves at edge 89. The sorter's first stage takes the keys of the
+cone's last pair straight from the lanes, and the keys of the earlier pairs
+from a collection register. In general the latency is
+``4 + (REPLAY_WORDS - 1) + 14 + 5 + 2 + 1``. The three cycles of margin
+against 92 are held for stages that closure may still need; a change of any
+stage count changes this table and the figure that the testbench checks.
+
+Throughput is one pair an enabled edge. A full event replays in 64 enabled
+edges, so a cone reaches the sorter every 8 edges and the results of an event
+are 8 edges apart.
+
+Halt, configuration and tables
+------------------------------
+
+Configuration (thresholds and beam variance) and the tables are written only
+while the block is halted. The host sets ``CTRL.HALT``. The ``clk`` domain
+then drops new events and vertices (rules above), lets the active replay
+finish, and reports halted only when no replay is active and no valid bit
+remains between the buffer read and the result registers, so the last event
+leaves with the old configuration. A configuration or table write is accepted
+only when ``CTRL.HALT`` is set and the synchronized halted status is set. The
+``clk`` domain copies the configuration registers into shadow registers on a
+commit, which is a four-phase request and acknowledge from the slave, taken
+only while halted. The shadows have no reset, so a reset of ``clk`` alone
+keeps the committed configuration, and the block continues with it.
+
+When ``CTRL.HALT`` is cleared, the ``clk`` domain leaves the halted state and
+accepts events from the next header with ``first`` set.
+
+Table reads and writes, and reads of the status counters, use a four-phase
+table-access handshake between the domains. The ``clk`` side acts only on a
+request that rises after its own reset ends. A flag set by ``rst_n`` stays set
+until the ``clk`` side has seen the request low through a synchronizer that
+``rst_n`` does not clear, so the slave always sees a ``clk`` reset, however
+short. When the slave sees the flag during an access, it withdraws its request
+and ends the access with an ERROR response. The register map and the
+handshake timing are given in :doc:`interface`.
+
+Crossings
+---------
+
+==================================== ===========================================
+crossing                             scheme
+==================================== ===========================================
+halt request to ``clk``              two-flop synchronizer
+halted status to ``hclk``            two-flop synchronizer
+table access request to ``clk``      two-flop synchronizer, not reset by rst_n
+table access acknowledge to ``hclk`` two-flop synchronizer
+address, write data, read data       held, qualified by request or acknowledge
+commit request and acknowledge       two-flop synchronizers
+configuration to the shadows         held, loaded on the synchronized commit
+``clk`` reset flag to ``hclk``       two-flop synchronizer
+==================================== ===========================================
+
+Memories
+--------
+
+=========================== ================== ============ =========== ==========
+instance                    macro              size (um)    words x bits written by
+=========================== ================== ============ =========== ==========
+``u_buf_a``, ``u_buf_b``    fakeram7_64x256    33.25x46.80  64 x 256    link
+``u_lane0/u_bs_table``,     fakeram_256x64     16.72x42.00  256 x 64    AHB
+``u_lane1/u_bs_table``
+``u_lane0/u_lr_table``,     fakeram_256x128    16.72x84.00  256 x 128   AHB
+``u_lane1/u_lr_table``
+=========================== ================== ============ =========== ==========
+
+The wrapper of each macro names the macro instance ``u_ram``. All six macros
+are single-port, with every pin on one edge on M4, and their Liberty is a
+typical view only (218 ps clock to output), so timing figures that rest on it
+are estimates. An SRAM's output does not follow ``en``: when ``en`` is low at
+the edge after a read, the read data is lost. Each wrapper therefore keeps the
+data of a read that was not consumed in a hold register, and the next stage
+takes the hold register in place of the macro output until the pipeline
+moves. The project's own behavioural model of each macro is in ``sim/``,
+because the kit's models are stubs or OR their writes.
