@@ -202,7 +202,7 @@ every word.
    once.
 #. Any other word outside an event is dropped. The first word of each run of
    such words strobes ``trk_ovf_event``. This covers the remainder of an event
-   that was cut by a reset or a halt.
+   that was cut by a reset, and the link's filler words between events.
 #. A header inside an event opens cone ``cone`` if ``cone`` is greater than
    the index of every cone opened before in this event; its axis is stored,
    and the held even track, if any, is written. A header whose index is not
@@ -219,9 +219,19 @@ every word.
    returns to empty and ``trk_ovf_event`` is strobed.
 
 Two full buffers therefore never coexist. Each strobe of ``trk_ovf_event`` or
-``trk_ovf_cone`` is one clock cycle long, so two strobes of one kind are never
-merged; on the word that triggers two reasons (rules 1 and 6 cannot
-coincide, rules 1 and 2 can) a single strobe is given.
+``trk_ovf_cone`` is one clock cycle long. A word that triggers more than one
+reason gives a single strobe, and ``EVT_DROP`` counts it once (a header with
+``first`` and ``trk_last`` that cuts an open event while the other buffer is
+full discards two events with one strobe). The words of a dropped event never
+strobe ``trk_ovf_cone``. While an event is being dropped (no empty buffer or a
+halt at its first header), a halt release does not end the drop, and a header
+with ``first`` ends it without a strobe and is handled by rule 1.
+
+Every decision at an enabled edge uses the buffer states from before that
+edge, with one exception: a vertex accepted at the edge takes its buffer out
+of the full state for the rule 6 check at that same edge (the vertex wins). A
+buffer that a replay frees, or that ``trk_last`` makes full, counts from the
+next enabled edge.
 
 Vertex rules
 ~~~~~~~~~~~~
@@ -255,8 +265,12 @@ the cone axis:
 * ``sign_phi`` is bit 15 of ``phi - axis_phi`` (16-bit modular difference);
 * ``sign_tanl`` is the sign of the 17-bit difference ``tanl - axis_tanl``.
 
-The buffer becomes empty once its last word has been read, and a further
-vertex can be accepted at the next enabled edge.
+Word ``w`` is addressed at enabled edge ``1 + w`` and captured by the SRAM at
+edge ``2 + w``. The buffer is replaying up to and including edge
+``REPLAY_WORDS + 1`` (65 at 16), at which the SRAM captures the last word. It
+is empty from edge ``REPLAY_WORDS + 2``, where a further vertex can be
+accepted, so the closest accepted vertex spacing is ``REPLAY_WORDS + 1`` link
+words.
 
 Lane arithmetic
 ---------------
@@ -346,7 +360,8 @@ has 63 comparators at 16. A comparator moves the larger key to position
 ``a``; it exchanges the two entries only when the key at ``b`` is strictly
 greater, so equal keys keep their order. Two levels form one pipeline stage.
 ``res_order`` lists the slot indices from position 0 (largest) upwards, position
-``r`` in bits ``4r+3:4r``.
+``r`` in bits ``4r+3:4r``. An empty cone gives the identity order, since all
+its keys are equal.
 
 Combiner
 --------
@@ -424,8 +439,16 @@ commit, which is a four-phase request and acknowledge from the slave, taken
 only while halted. The shadows have no reset, so a reset of ``clk`` alone
 keeps the committed configuration, and the block continues with it.
 
-When ``CTRL.HALT`` is cleared, the ``clk`` domain leaves the halted state and
-accepts events from the next header with ``first`` set.
+The pipeline advances only on link words, so the block drains, and reports
+halted, only while the link delivers words (filler words outside an event
+serve). When ``CTRL.HALT`` is cleared, the ``clk`` domain leaves the halted
+state and accepts events from the next header with ``first`` set. The halt
+request synchronizer is not cleared by ``rst_n``, so a standing halt holds
+from the first cycle after a reset of ``clk``.
+
+The shadows hold no defined value until the first commit, so the host must
+commit the configuration before it first clears ``CTRL.HALT``. ``CTRL.HALT``
+is set by ``hresetn``, so the block starts halted.
 
 Table reads and writes, and reads of the status counters, use a four-phase
 table-access handshake between the domains. The ``clk`` side acts only on a
