@@ -147,7 +147,9 @@ Entry ``i`` of a beamspot table is at ``base + 8i`` and ``base + 8i + 4``
 other than the last of an entry is held in a staging register of the slave. A
 write to the last word writes the whole entry, from the staging register and
 the write data, into the SRAM. A read of any word reads the whole entry from
-the SRAM and returns that word.
+the SRAM and returns that word. The staging register holds one 32-bit word
+for each position below the last, shared by the four tables, and is not
+cleared by ``hresetn``.
 
 Wait states and responses
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -155,15 +157,16 @@ Wait states and responses
 ============================================ ===================================
 transfer                                     response
 ============================================ ===================================
-``ID``, ``CTRL``, ``STATUS`` read or write   OKAY, no wait state
-``CTRL.HALT`` write                          OKAY, no wait state
+``ID``, ``CTRL``, ``STATUS`` read           OKAY, no wait state
+write to ``ID``, ``STATUS`` or a counter     ERROR
+``CTRL`` write without ``COMMIT``            OKAY, one wait state
 config read                                  OKAY, no wait state
 config write, halted                         OKAY, no wait state
 config write, not halted                     ERROR, register unchanged
 ``COMMIT``, halted                           wait states until the ``clk``
                                              domain has loaded its shadows,
                                              then OKAY
-``COMMIT``, not halted                       ERROR, nothing committed
+``COMMIT``, not halted                       ERROR, ``CTRL`` unchanged
 table write to a staging word, halted        OKAY, no wait state
 table access to the SRAM, halted             wait states for the handshake,
                                              then OKAY
@@ -175,8 +178,11 @@ while ``STATUS.CLK_RESET`` would read 1
 ============================================ ===================================
 
 "Halted" here means that ``CTRL.HALT`` and ``STATUS.HALTED`` are both set.
-A ``CTRL`` write that sets ``COMMIT`` and clears ``HALT`` in one transfer
-commits first and then clears ``HALT``.
+A ``CTRL`` write takes one wait state, because ``COMMIT`` arrives with the
+write data, too late in the data phase to decide the response in the same
+cycle. A ``CTRL`` write that sets ``COMMIT`` and clears ``HALT`` in one
+transfer commits first and then clears ``HALT``. A refused ``CTRL`` write
+leaves ``HALT`` unchanged.
 
 Resets
 ------
