@@ -9,7 +9,7 @@ the words and the arithmetic are in :doc:`specification`.
 Ports
 -----
 
-``CONE_TRACKS`` is 16 unless stated otherwise. Every functional port is timed
+``CONE_TRACKS`` is 10, the built value, unless stated otherwise. Every functional port is timed
 against its clock as shown; budgets count from the mean clock arrival at the
 registers.
 
@@ -96,8 +96,8 @@ Result port
 
 ``res_valid`` is a one-cycle strobe. The other result ports change only with
 it and hold their values in between. Results leave in cone order, eight an
-event, ``P`` enabled edges apart, and the last leaves 89 enabled edges after
-the vertex strobe for ``CONE_TRACKS`` = 16.
+event, ``P`` enabled edges apart, and the last leaves ``REPLAY_WORDS + 25``
+enabled edges after the vertex strobe: 65 at ``CONE_TRACKS`` = 10.
 
 AHB-Lite slave
 --------------
@@ -228,6 +228,9 @@ full                                          ``trk_ovf_event`` strobes
 first header with no empty buffer             the event is dropped up to its
 (one full, one replaying)                     ``trk_last``, ``trk_ovf_event`` strobes
                                               once, both buffers untouched
+first header whose tag equals the full        the full buffer's event is discarded,
+buffer's tag                                  ``trk_ovf_event`` strobes once, the new
+                                              event may take the freed buffer
 first header at the edge at which a replay    dropped as above: buffer states are
 reads its last word                           taken from before the edge
 first header while an event is open           the open event is discarded,

@@ -22,22 +22,21 @@ Parameters
 ----------
 
 ``CONE_TRACKS`` is the cone capacity, a parameter of ``melaleuca_ipt`` legal from
-10 to 16. It sets the sorter,
-the replay length, the slot fields and the width of ``res_order``. The values
-that follow from it are these.
+10 to 16. It sets the sorter, the replay length, the slot fields and the width
+of ``res_order``. The block is built at 10, the value whose placed cell count
+lies nearest the planned 50,000 (68,025 placed cells at 10 against 72,944 at
+16; ``runs/sizing.rst``). The values that follow from it are these.
 
-============================ ============================== ===============
-name                         value                          at 16
-============================ ============================== ===============
-``WORDS_PER_CONE`` (P)       ceil(``CONE_TRACKS`` / 2)      8
-``REPLAY_WORDS``             8 P                            64
-slot index                   4 bits                         0 to 15
-track count of a cone        5 bits                         0 to 16
-``res_order``                4 x ``CONE_TRACKS`` bits       64
-============================ ============================== ===============
-
-The chosen value and the cell counts that decided it are recorded in the run
-records.
+============================ ============================== ======= =======
+name                         value                          at 10   at 16
+============================ ============================== ======= =======
+``WORDS_PER_CONE`` (P)       ceil(``CONE_TRACKS`` / 2)      5       8
+``REPLAY_WORDS``             8 P                            40      64
+slot index                   4 bits                         0 to 9  0 to 15
+track count of a cone        5 bits                         0 to 10 0 to 16
+``res_order``                4 x ``CONE_TRACKS`` bits       40      64
+latency of a full event      ``REPLAY_WORDS`` + 25          65      89
+============================ ============================== ======= =======
 
 Clocks, modes and resets
 ------------------------
@@ -194,9 +193,11 @@ every word.
 
 #. A header with ``first`` set opens an event. If an event was open, it had no
    ``trk_last``: its buffer returns to empty and ``trk_ovf_event`` is strobed.
-   The new event takes an empty buffer, which becomes filling, with all eight
-   track counts cleared, the header's tag stored, and the header processed as
-   in rule 3. If no buffer is empty (one is full and one is replaying, or a
+   If the full buffer holds an event with the same tag, that event can no
+   longer be told from the new one by its vertex, so it is discarded (its
+   buffer returns to empty) and ``trk_ovf_event`` is strobed. The new event
+   takes an empty buffer, which becomes filling, with all eight track counts
+   cleared, the header's tag stored, and the header processed as in rule 3. If no buffer is empty (one is full and one is replaying, or a
    halt is requested), the event is dropped up to its ``trk_last``, the full
    and replaying buffers stay untouched, and ``trk_ovf_event`` is strobed
    once.
@@ -228,10 +229,13 @@ halt at its first header), a halt release does not end the drop, and a header
 with ``first`` ends it without a strobe and is handled by rule 1.
 
 Every decision at an enabled edge uses the buffer states from before that
-edge, with one exception: a vertex accepted at the edge takes its buffer out
-of the full state for the rule 6 check at that same edge (the vertex wins). A
-buffer that a replay frees, or that ``trk_last`` makes full, counts from the
-next enabled edge.
+edge, with two exceptions. A vertex accepted at the edge takes its buffer out
+of the full state for the rule 6 check at that same edge (the vertex wins).
+A buffer that the link itself frees at the edge, by cutting an open event or
+by a repeated tag, can take the new event. A buffer that a replay frees, or
+that ``trk_last`` makes full, counts from the next enabled edge. One word can
+therefore lose up to three events with one strobe, and ``EVT_DROP`` counts
+strobes, not events.
 
 Vertex rules
 ~~~~~~~~~~~~
@@ -267,7 +271,7 @@ the cone axis:
 
 Word ``w`` is addressed at enabled edge ``1 + w`` and captured by the SRAM at
 edge ``2 + w``. The buffer is replaying up to and including edge
-``REPLAY_WORDS + 1`` (65 at 16), at which the SRAM captures the last word. It
+``REPLAY_WORDS + 1`` (41 at 10), at which the SRAM captures the last word. It
 is empty from edge ``REPLAY_WORDS + 2``, where a further vertex can be
 accepted, so the closest accepted vertex spacing is ``REPLAY_WORDS + 1`` link
 words.
@@ -393,8 +397,8 @@ Enabled edges are numbered from the vertex strobe. Edge 0 is the rising edge
 of ``clk`` at which ``vtx_valid`` is sampled high, and edge ``n`` is the
 ``n``-th enabled edge after it. The latency of an event is the number of the
 enabled edge at which ``res_valid`` of its cone 7 is loaded. For a full event
-with ``CONE_TRACKS`` = 16 it is exactly 89 enabled edges, against the limit of
-92.
+it is exactly ``REPLAY_WORDS + 25`` enabled edges: 65 at the built
+``CONE_TRACKS`` of 10, and 89 at 16, against the limit of 92.
 
 ``w`` is the word index of a pair and ``e(c) = 18 + c P + P - 1`` is the edge
 at which the sort key of the last pair of cone ``c`` is loaded.
@@ -412,17 +416,17 @@ e(c) + 6, e(c) + 7    combiner stages 1 and 2           ``combiner``
 e(c) + 8              result registers of cone ``c``    ``result_out``
 ===================== ================================= ======================
 
-At ``CONE_TRACKS`` = 16 the last pair (w = 63) reaches the sort key at edge 81,
-and cone 7 leaves at edge 89. The sorter's first stage takes the keys of the
+At ``CONE_TRACKS`` = 10 the last pair (w = 39) reaches the sort key at edge 57,
+and cone 7 leaves at edge 65 (at 16: 81 and 89). The sorter's first stage takes the keys of the
 cone's last pair straight from the lanes, and the keys of the earlier pairs
 from a collection register. In general the latency is
-``4 + (REPLAY_WORDS - 1) + 14 + 5 + 2 + 1``. The three cycles of margin
-against 92 are held for stages that closure may still need; a change of any
-stage count changes this table and the figure that the testbench checks.
+``4 + (REPLAY_WORDS - 1) + 14 + 5 + 2 + 1``. The margin against 92 (27 cycles at 10, three at 16) is held for stages that
+closure may still need; a change of any stage count changes this table and the
+figure that the testbench checks.
 
-Throughput is one pair an enabled edge. A full event replays in 64 enabled
-edges, so a cone reaches the sorter every 8 edges and the results of an event
-are 8 edges apart.
+Throughput is one pair an enabled edge. A full event replays in
+``REPLAY_WORDS`` enabled edges (40 at 10), so a cone reaches the sorter every
+``P`` edges and the results of an event are ``P`` edges apart.
 
 Halt, configuration and tables
 ------------------------------
@@ -456,7 +460,18 @@ request that rises after its own reset ends. A flag set by ``rst_n`` stays set
 until the ``clk`` side has seen the request low through a synchronizer that
 ``rst_n`` does not clear, so the slave always sees a ``clk`` reset, however
 short. When the slave sees the flag during an access, it withdraws its request
-and ends the access with an ERROR response. The register map and the
+and ends the access with an ERROR response.
+
+Two timing rules of the slave keep the handshake exact across resets, and the
+protocol model in ``formal/`` fails without either. The slave acts on the
+synchronized flag only from the third ``hclk`` edge after it raised its
+request, because an earlier flag can belong to a reset that ended before the
+request reached the ``clk`` side, which then performs the access. The slave
+raises a request only after both requests (table access and commit) have been
+low for three ``hclk`` edges and both synchronized acknowledges read low, also
+after ``hresetn``, so that a stale acknowledge never ends a new access. The
+rules hold while an ``hclk`` period spans at least four ``clk`` periods (4.24
+in the ``func`` mode). The register map and the
 handshake timing are given in :doc:`interface`.
 
 Crossings
