@@ -203,7 +203,8 @@ every word.
    once.
 #. Any other word outside an event is dropped. The first word of each run of
    such words strobes ``trk_ovf_event``. This covers the remainder of an event
-   that was cut by a reset, and the link's filler words between events.
+   that was cut by a reset, and the link's filler words between events, so
+   ``EVT_DROP`` also counts runs of filler words.
 #. A header inside an event opens cone ``cone`` if ``cone`` is greater than
    the index of every cone opened before in this event; its axis is stored,
    and the held even track, if any, is written. A header whose index is not
@@ -230,7 +231,8 @@ with ``first`` ends it without a strobe and is handled by rule 1.
 
 Every decision at an enabled edge uses the buffer states from before that
 edge, with two exceptions. A vertex accepted at the edge takes its buffer out
-of the full state for the rule 6 check at that same edge (the vertex wins).
+of the full state for the rule 6 and repeated-tag checks at that same edge
+(the vertex wins).
 A buffer that the link itself frees at the edge, by cutting an open event or
 by a repeated tag, can take the new event. A buffer that a replay frees, or
 that ``trk_last`` makes full, counts from the next enabled edge. One word can

@@ -261,12 +261,13 @@ class Buffer:
 
 
 class Block:
-    def __init__(self, cone_tracks=16):
+    def __init__(self, cone_tracks=10):
         if not 10 <= cone_tracks <= 16:
             raise ModelError("CONE_TRACKS %d outside 10 to 16" % cone_tracks)
         self.cone_tracks = cone_tracks
         self.per_cone = words_per_cone(cone_tracks)
         self.replay_words = CONES * self.per_cone
+        self.replay_edges = self.replay_words + 1
         self.expect = []
         self.word_index = 0
 
@@ -361,7 +362,7 @@ class Block:
         if self.shadow_thresholds is None or self.shadow_beam_var is None:
             raise ModelError("word %d: a replay starts before any commit" % k)
         buffer.state = REPLAYING
-        buffer.release_word = k + self.replay_words
+        buffer.release_word = k + self.replay_edges - 1
         results = []
         for cone in range(CONES):
             empty, passes, total, order = self.cone_result(buffer, cone, z, zvar)
@@ -401,6 +402,8 @@ class Block:
         if header and field(data, 43, 1):
             if self.link_state == "fill":
                 self.buffers[self.fill].state = EMPTY
+                event_strobe = True
+            if self._discard_tag(field(data, 32, 8)):
                 event_strobe = True
             empty = [b for b in self.buffers if b.state == EMPTY]
             if self.halt or not empty:
@@ -454,6 +457,14 @@ class Block:
         if cone_strobe:
             self._count("cone_drop")
             self._emit(k, 3, "OVC %d" % k)
+
+    # a buffer that the vertex started at this edge is no longer full, so the vertex wins
+    def _discard_tag(self, tag):
+        for buffer in self.buffers:
+            if buffer.state == FULL and buffer.tag == tag:
+                buffer.state = EMPTY
+                return True
+        return False
 
     def _header(self, data):
         fields = unpack_header(data)
@@ -687,7 +698,7 @@ def run_file(path, cone_tracks=None):
     with open(path) as stim:
         lines = stim.read().splitlines()
     if cone_tracks is None:
-        cone_tracks = 16
+        cone_tracks = 10
         for line in lines:
             parts = line.split()
             if len(parts) == 3 and parts[0] == "#" and parts[1] == "cone_tracks":

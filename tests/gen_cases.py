@@ -190,7 +190,7 @@ class Event:
 
 
 class Case:
-    def __init__(self, name, seed, bvar, cone_tracks=16, centres=6, allowed=16):
+    def __init__(self, name, seed, bvar, cone_tracks=10, centres=6, allowed=16):
         self.name = name
         self.rng = random.Random(seed)
         self.cone_tracks = cone_tracks
@@ -247,6 +247,10 @@ class Case:
     def wait_clk_reset(self):
         self.emit("Q")
 
+    # names a directed sequence for tests/test_model.py, which checks it at the next word
+    def mark(self, name):
+        self.emit("# sequence %s" % name)
+
     # link helpers
 
     @property
@@ -264,7 +268,11 @@ class Case:
 
     def replay_free(self):
         starts = [event["start"] for event in self.block.in_flight]
-        return max(starts) + self.block.replay_words + 1 if starts else 0
+        return max(starts) + self.block.replay_edges if starts else 0
+
+    @property
+    def replay_start(self):
+        return max(event["start"] for event in self.block.in_flight)
 
     def vertex_when_free(self, event):
         self.fill_until(self.replay_free())
@@ -330,6 +338,31 @@ class Case:
     def full_event(self, tag, vertex=None, bvar=None):
         return self.event(tag, [(cone, self.cone_tracks) for cone in range(8)], vertex, bvar)
 
+    def lone_header(self, tag, last=1):
+        axis = self.plan.axis()
+        return (1, last, model.pack_header(axis[0], axis[1], tag, 0, 1))
+
+    # loads the entries that the last cone's tracks read under another vertex, so that a
+    # pair given the wrong operand set reads a defined entry and changes the result
+    def cover_operands(self, event, vertex):
+        axis = None
+        cone = None
+        slot = 0
+        for header, _, data in event.words:
+            if header:
+                fields = model.unpack_header(data)
+                axis = (fields["axis_phi"], fields["axis_tanl"])
+                cone = fields["cone"]
+                slot = 0
+                continue
+            if cone == 7 and slot < self.cone_tracks:
+                track = model.unpack_track(data)
+                lane = slot % 2
+                beamspot = self.plan.beamspot[lane][track["phi"] >> 8]
+                values = model.lane_values(track, axis[0], axis[1], vertex[0], vertex[1], self.bvar, beamspot)
+                self.plan.likelihood[lane].setdefault(values["address"], [None] * 8)
+            slot += 1
+
     def random_vertex(self):
         return (clamp16(round(self.rng.gauss(0, 1500))), self.rng.randint(100, 3000))
 
@@ -350,9 +383,7 @@ class Case:
         self.block.finish()
         folder = os.path.join(CASES_DIR, self.name)
         os.makedirs(folder, exist_ok=True)
-        head = [GENERATED]
-        if self.cone_tracks != 16:
-            head.append("# cone_tracks %d" % self.cone_tracks)
+        head = [GENERATED, "# cone_tracks %d" % self.cone_tracks]
         with open(os.path.join(folder, "stim.txt"), "w") as stim:
             stim.write("\n".join(head + self.lines) + "\n")
         with open(os.path.join(folder, "expect.txt"), "w") as expect:
@@ -381,10 +412,11 @@ def case_workload():
 
 def odd_cones(case, tag, variant):
     zero_sum = [100, 0, -100]
+    full = case.cone_tracks
     if variant == 0:
-        cones = [(0, 1), (1, 3), (2, 15), (3, 0), (4, zero_sum), (6, 16), (7, 15)]
+        cones = [(0, 1), (1, 3), (2, full - 1), (3, 0), (4, zero_sum), (6, full), (7, full - 1)]
     else:
-        cones = [(0, 15), (1, 0), (2, zero_sum), (4, 3), (5, 16), (6, 1), (7, 1)]
+        cones = [(0, full - 1), (1, 0), (2, zero_sum), (4, 3), (5, full), (6, 1), (7, 1)]
     return case.event(tag, cones)
 
 
@@ -422,7 +454,7 @@ def saturation_event(case, tag, vertex):
         (3, [-8192, -8192, -8192, -8193]),
         (4, [32767, -32768]),
         (5, [500, 500, 300, 500, 300, 100, 500, 300]),
-        (6, [1000] * 16),
+        (6, [1000] * case.cone_tracks),
         (7, [1500, 1000, 625, 200, -300, 0, {"fields": special, "value": 50}, {"fields": inconsistent, "value": -50}]),
     ]
     return case.event(tag, cones, vertex)
@@ -462,19 +494,20 @@ def case_saturation():
 
 def case_overflow():
     case = Case("overflow", 404, 500)
+    capacity = case.cone_tracks
     axis = case.plan.axis()
     short = [case.event(0x51 + i, [(0, 3)]) for i in range(2)]
 
     # cone and track overflow
-    first = case.event(0x50, [(0, 17), (2, 4), (5, 3), (6, 2), (7, 16)])
+    first = case.event(0x50, [(0, capacity + 1), (2, 4), (5, 3), (6, 2), (7, capacity)])
     overflowing = case.event(0x5F, [(0, 2), (1, 2), (2, 2), (3, 2), (4, 2), (5, 2), (6, 2), (7, 2)])
     extra_track = (0, 0, case.rng.getrandbits(128))
     repeated = [(1, 0, model.pack_header(axis[0], axis[1], 0x50, 0, 0)), extra_track, extra_track]
     lower = [(1, 0, model.pack_header(axis[0], axis[1], 0x50, 1, 0, case.rng.getrandbits(84))), extra_track]
-    cone0 = first.words[:18]
-    cone2 = first.words[18:23]
+    cone0 = first.words[:capacity + 2]
+    cone2 = first.words[capacity + 2:capacity + 7]
     header, _, data = first.words[-1]
-    rest = first.words[23:-1] + [(header, 0, data), (0, 1, case.rng.getrandbits(128))]
+    rest = first.words[capacity + 7:-1] + [(header, 0, data), (0, 1, case.rng.getrandbits(128))]
     first.words = cone0 + repeated + cone2 + lower + rest
     ninth = [(1, 0, model.pack_header(axis[0], axis[1], 0x5F, 7, 0)), extra_track,
              (1, 0, model.pack_header(axis[0], axis[1], 0x5F, 3, 0)), (0, 1, case.rng.getrandbits(128))]
@@ -489,6 +522,13 @@ def case_overflow():
     open_event = case.event(0x66, [(0, 4), (1, 4)])
     opener = case.event(0x67, [(0, 5), (6, 5)])
     checks = [case.event(0x68 + i, [(i, 6), (7, 9)]) for i in range(3)]
+    waiting = case.event(0x74, [(1, 6), (4, 6)])
+    reissued = case.event(0x74, [(0, 5), (3, 7), (6, 4)], waiting.vertex)
+    replayed = case.event(0x75, [(2, 8), (5, 8)])
+    stale = case.event(0x76, [(0, 3)])
+    taken = case.event(0x76, [(2, 5), (5, 5)], stale.vertex)
+    complete = case.event(0x77, [(0, 7), (7, 7)])
+    cut = case.event(0x78, [(1, 6), (2, 6)])
     case.setup((4000, 9000, 12000))
 
     case.send(first.words)
@@ -516,7 +556,7 @@ def case_overflow():
     case.send(case.junk_words(0x70, 2, 3))
     case.vertex(0x70, (0, 100))
     case.send(case.junk_words(0x71, 1, 2))
-    case.fill_until(start + 64)
+    case.fill_until(start + case.block.replay_words)
     case.word(1, 1, model.pack_header(axis[0], axis[1], 0x72, 0, 1))
     case.accept(short[1])
     case.send(late.words)
@@ -544,6 +584,35 @@ def case_overflow():
         case.send(event.words)
         case.vertex_when_free(event)
     case.drain()
+
+    # tag issued again while its event is full, then a vertex before the new trk_last
+    case.send(waiting.words)
+    case.filler(2)
+    case.mark("tag_reissue")
+    case.send(reissued.words[:-1])
+    case.accept(reissued)
+    case.send(reissued.words[-1:])
+    case.vertex_when_free(reissued)
+    case.drain()
+
+    # tag issued again while the other buffer replays: the freed buffer takes the event
+    case.send(replayed.words)
+    case.accept(replayed)
+    case.send(stale.words)
+    case.mark("tag_reissue_replaying")
+    case.send(taken.words)
+    case.vertex_when_free(taken)
+    case.drain()
+
+    # first header with trk_last cuts the open event and discards the full one
+    case.send(complete.words)
+    case.send(cut.words[:-3])
+    case.mark("lose_two_last")
+    case.word(*case.lone_header(0x79))
+    case.vertex(0x77, complete.vertex)
+    case.filler(1)
+    case.vertex(0x79, (-600, 400))
+    case.drain()
     case.read_counters()
     return case
 
@@ -552,39 +621,42 @@ def case_vertex():
     case = Case("vertex", 505, 1000)
     vertices = [(-2500, 300), (1800, 2900), (-200, 1200), (900, 600), (-1400, 2000)]
     first = case.full_event(0x81, vertices[0])
-    second = case.event(0x82, [(0, 12), (1, 12), (2, 12), (7, 12)], vertices[1])
-    third = case.event(0x83, [(0, 14), (3, 14), (4, 14), (5, 14)], vertices[2])
+    second = case.event(0x82, [(0, 8), (1, 8), (2, 8), (7, 8)], vertices[1])
+    third = case.event(0x83, [(0, 8), (3, 8), (4, 8), (7, 6)], vertices[2])
     fourth = case.full_event(0x84, vertices[3])
-    fifth = case.event(0x85, [(0, 16), (2, 16), (4, 16), (6, 16)], vertices[4])
+    fifth = case.event(0x85, [(0, 10), (2, 10), (4, 10), (6, 10)], vertices[4])
+    case.cover_operands(first, second.vertex)
+    case.cover_operands(second, third.vertex)
     case.setup((13000, 22000, 30000))
 
     # no full buffer, early, at trk_last
     case.vertex(0x81, vertices[0])
-    case.send(first.words[:70])
+    case.send(first.words[:50])
     case.accept(first)
-    case.send(first.words[70:-1])
+    case.send(first.words[50:-1])
     case.accept(first)
     case.send(first.words[-1:])
 
     # wrong tag, then two strobes while pending
     case.vertex(0x80, vertices[0])
     case.word(*second.words[0])
+    case.mark("spacing")
     case.accept(first)
     case.vertex(first.tag, first.vertex, second=True)
-    start = case.next_word
     case.send(second.words[1:20])
     case.pause(7)
     case.send(second.words[20:])
 
-    # closest accepted spacing, three times
-    case.fill_until(start + 64)
-    case.accept(second)
-    case.filler(1)
-    case.accept(second)
-    case.send(third.words)
-    case.fill_until(start + 2 * 65)
-    case.accept(third)
-    case.send(fourth.words)
+    # closest accepted spacing, with a first header at the release edge of each replay
+    for current, following, tag in ((second, third, 0x8A), (third, fourth, 0x8B)):
+        case.fill_until(case.replay_start + case.block.replay_words)
+        case.mark("release_drop")
+        case.accept(current)
+        case.word(*case.lone_header(tag))
+        case.mark("release_take")
+        case.mark("spacing")
+        case.accept(current)
+        case.send(following.words)
 
     # vertex at the edge at which the other event completes
     case.send(fifth.words[:-1])
@@ -600,10 +672,17 @@ def case_halt():
     case = Case("halt", 606, 800)
     first = case.full_event(0x91)
     second = case.full_event(0x92)
-    third = case.event(0x93, [(cone, 10) for cone in range(8)])
+    third = case.event(0x93, [(cone, 7) for cone in range(8)])
     during = case.full_event(0x94)
     cut = case.event(0x95, [(0, 6), (1, 6), (2, 6)])
     resumed = case.event(0x96, [(0, 9), (4, 9), (7, 9)])
+    interrupted = case.event(0x97, [(0, 5), (3, 5)])
+    dropped = case.event(0x98, [(1, 4), (2, 4)])
+    waiting = case.event(0x99, [(0, 6), (5, 6)])
+    open_event = case.event(0x9A, [(2, 5), (4, 5)])
+    reissued = case.event(0x99, [(3, 4), (6, 4)])
+    held = case.event(0xE0, [(0, 4), (7, 4)])
+    returned = case.event(0xE0, [(1, 6), (2, 3), (6, 6)], held.vertex)
     case.setup((12000, 21000, 28000))
 
     # running: configuration and tables refused
@@ -623,13 +702,13 @@ def case_halt():
     case.accept(first)
     case.word(*second.words[3])
     case.write(CTRL, 1)
-    case.send(second.words[4:40])
+    case.send(second.words[4:30])
     case.pause(23)
-    case.send(second.words[40:70])
+    case.send(second.words[30:50])
     case.read(STATUS)
     case.write_error(THRESHOLDS[2], 7)
     case.write_error(CTRL, 3)
-    case.send(second.words[70:])
+    case.send(second.words[50:])
     case.wait_halted()
 
     # new thresholds and a changed likelihood entry, read back
@@ -675,6 +754,38 @@ def case_halt():
     case.filler(1)
     case.accept(resumed)
     case.drain()
+
+    # halt while an event is open: one first header cuts it and is dropped
+    case.send(interrupted.words[:6])
+    case.write(CTRL, 1)
+    case.send(interrupted.words[6:-2])
+    case.mark("lose_two_halt")
+    case.send(dropped.words)
+    case.write(CTRL, 0)
+    case.filler(2)
+
+    # halt with one event full and one open: the full event's tag loses three events
+    case.send(waiting.words)
+    case.send(open_event.words[:7])
+    case.write(CTRL, 1)
+    case.mark("lose_three")
+    case.send(reissued.words)
+    case.write(CTRL, 0)
+    case.vertex(0x99, waiting.vertex)
+    case.filler(2)
+
+    # tag issued again after 255 first headers dropped during a halt
+    case.send(held.words)
+    case.write(CTRL, 1)
+    for step in range(1, 256):
+        case.word(*case.lone_header(held.tag + step, last=0))
+    case.write(CTRL, 0)
+    case.mark("tag_reissue_256")
+    case.send(returned.words[:-1])
+    case.accept(held)
+    case.send(returned.words[-1:])
+    case.accept(returned)
+    case.drain()
     case.read_counters()
     return case
 
@@ -686,9 +797,9 @@ def case_reset_clk():
     second = case.full_event(0xA2)
     third = case.full_event(0xA3)
     fourth = case.event(0xA4, [(0, 8), (2, 8), (5, 8), (7, 8)])
-    fifth = case.event(0xA5, [(1, 16), (3, 16), (6, 16)])
+    fifth = case.event(0xA5, [(1, 10), (3, 10), (6, 10)])
     sixth = case.event(0xA6, [(0, 5), (7, 5)])
-    seventh = case.event(0xA7, [(0, 11), (2, 11), (4, 11), (6, 11)])
+    seventh = case.event(0xA7, [(0, 7), (2, 7), (4, 7), (6, 7)])
     case.setup(thresholds)
 
     # rst_n in mid-replay and in mid-event
@@ -738,7 +849,7 @@ def case_reset_ahb():
     second = case.full_event(0xB2)
     dropped = case.event(0xB3, [(0, 4), (1, 4)])
     fourth = case.event(0xB4, [(cone, 9) for cone in range(8)], bvar=1900)
-    fifth = case.event(0xB5, [(0, 12), (3, 12), (7, 12)], bvar=1900)
+    fifth = case.event(0xB5, [(0, 10), (3, 10), (7, 10)], bvar=1900)
     case.setup((13000, 23000, 31000))
 
     # hresetn in mid-traffic

@@ -7,6 +7,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import melaleuca_model as model
 
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
 failures = []
 
 # --bad spoils one expected value, so that a run shows the checks can fail
@@ -14,7 +16,7 @@ BAD = "--bad" in sys.argv[1:]
 
 
 def check(name, got, wanted):
-    if BAD and name == "latency at 16":
+    if BAD and name == "latency at 10":
         wanted += 1
     if got != wanted:
         failures.append(name)
@@ -107,6 +109,8 @@ def tie_order():
     order = model.order_value(model.sort_keys(keys))
     check("tie order", order, 0xFEDCBA9876543012)
     check("all equal", model.order_value(model.sort_keys([model.make_key(5)] * 16)), 0xFEDCBA9876543210)
+    keys = [model.make_key(8), model.make_key(8), model.make_key(16)] + [0] * 7
+    check("tie order at 10", model.order_value(model.sort_keys(keys)), 0x9876543012)
 
 
 def network():
@@ -130,35 +134,184 @@ def network():
         check("sorts at %d" % n, all(wires[i + 1] & ~wires[i] == 0 for i in range(n - 1)), True)
 
 
-def latency():
-    check("latency at 16", model.latency(16), 89)
-    check("latency at 13", model.latency(13), 4 + 55 + 14 + 5 + 2 + 1)
+# small directed stimuli: one track type, one vertex, tables loaded for exactly that pair
 
+TRACK = model.pack_track(0x4010, 100, 20, 40, 300, 50, 1, 0, 60, 1, 0)
+AXIS = (0x4000, 0)
+VERTEX = (-7, 90)
+FILLER = "W 0 0 %032x" % 0
+
+
+def prepared(cone_tracks):
     beamspot = model.pack_beamspot(1, 3, 1, 2)
-    track = model.pack_track(0x4010, 100, 20, 40, 300, 50, 1, 0, 60, 1, 0)
-    axis = (0x4000, 0)
-    vertex = (-7, 90)
+    values = model.lane_values(model.unpack_track(TRACK), AXIS[0], AXIS[1], VERTEX[0], VERTEX[1], 0, beamspot)
     lines = ["Q", "H"]
     for lane in (0, 1):
-        values = model.lane_values(model.unpack_track(track), axis[0], axis[1], vertex[0], vertex[1], 0, beamspot)
         base = 0x1000 + 0x800 * lane + 8 * 0x40
         lines += ["A %04x %08x" % (base, beamspot & 0xFFFFFFFF), "A %04x %08x" % (base + 4, beamspot >> 32)]
         base = 0x2000 + 0x1000 * lane + 16 * values["address"]
         lines += ["A %04x %08x" % (base + 4 * i, 0x01000100 * (i + 1)) for i in range(4)]
     lines += ["A 0004 00000003", "A 0004 00000000"]
-    for cone in range(8):
-        lines.append("W 1 0 %032x" % model.pack_header(axis[0], axis[1], 7, cone, cone == 0))
-        for slot in range(16):
-            lines.append("W 0 %d %032x" % (cone == 7 and slot == 15, track))
-    lines.append("V 07 %04x %04x" % (vertex[1], vertex[0] & 0xFFFF))
-    lines += ["W 0 0 %032x" % 0] * 89
-    block = model.Block()
+    block = model.Block(cone_tracks)
+    run(block, lines)
+    return block
+
+
+def run(block, lines):
     for line in lines:
         block.command(line)
+
+
+def header(tag, cone, first, last=0):
+    return "W 1 %d %032x" % (last, model.pack_header(AXIS[0], AXIS[1], tag, cone, first))
+
+
+def event(tag, cones):
+    lines = []
+    for number, (cone, count) in enumerate(cones):
+        lines.append(header(tag, cone, number == 0))
+        lines += ["W 0 0 %032x" % TRACK] * count
+    lines[-1] = lines[-1][:4] + "1" + lines[-1][5:]
+    return lines
+
+
+def vertex(tag):
+    return "V %02x %04x %04x" % (tag, VERTEX[1], VERTEX[0] & 0xFFFF)
+
+
+def strobes(block, kind, word):
+    return sum(1 for line in block.expect_lines() if line.split()[:2] == [kind, str(word)])
+
+
+def states(block):
+    return sorted(b.state for b in block.buffers)
+
+
+def empties(block):
+    # empty flags of every result in order, one string an event
+    flags = "".join(line.split()[2] for line in block.expect_lines() if line.startswith("RES"))
+    return [flags[i:i + 8] for i in range(0, len(flags), 8)]
+
+
+def latency():
+    check("latency at 10", model.latency(10), 65)
+    check("latency at 13", model.latency(13), 81)
+    check("latency at 16", model.latency(16), 89)
+
+    # a full event, its vertex after trk_last, results P words apart
+    for cone_tracks in (10, 16):
+        block = prepared(cone_tracks)
+        lines = []
+        for cone in range(8):
+            lines.append(header(7, cone, cone == 0))
+            lines += ["W 0 %d %032x" % (cone == 7 and slot == cone_tracks - 1, TRACK) for slot in range(cone_tracks)]
+        run(block, lines + [vertex(7)] + [FILLER] * model.latency(cone_tracks))
+        block.finish()
+        start = 8 * (cone_tracks + 1)
+        per_cone = (cone_tracks + 1) // 2
+        wanted = [start + 18 + cone * per_cone + per_cone - 1 + 8 - 1 for cone in range(8)]
+        results = [line.split() for line in block.expect_lines() if line.startswith("RES")]
+        check("result words at %d" % cone_tracks, [int(fields[1]) for fields in results], wanted)
+        check("order digits at %d" % cone_tracks, {len(fields[6]) for fields in results}, {cone_tracks})
+        check("latency line at %d" % cone_tracks, [line for line in block.expect_lines() if line.startswith("LAT")],
+              ["LAT %d %d" % (wanted[-1], model.latency(cone_tracks))])
+
+
+def tag_rule():
+    # the full event's tag comes again: the event is discarded, and a vertex before the
+    # new trk_last finds no full buffer
+    block = prepared(10)
+    run(block, event(5, [(0, 2)]) + [FILLER])
+    word = block.word_index
+    second = event(5, [(3, 4), (6, 1)])
+    run(block, second[:1])
+    check("repeated tag strobe", strobes(block, "OVE", word), 1)
+    check("repeated tag buffers", states(block), [model.EMPTY, model.FILLING])
+    run(block, [vertex(5)] + second[1:] + [vertex(5)] + [FILLER] * 66)
     block.finish()
-    results = [line.split() for line in block.expect_lines() if line.startswith("RES")]
-    check("result words", [int(fields[1]) for fields in results], [136 + 32 + 8 * cone for cone in range(8)])
-    check("latency line", [line for line in block.expect_lines() if line.startswith("LAT")], ["LAT 224 89"])
+    check("repeated tag early vertex", block.counters["vtx_drop"], 1)
+    check("repeated tag results", empties(block), ["11101101"])
+    check("repeated tag counter", block.counters["evt_drop"],
+          sum(1 for line in block.expect_lines() if line.startswith("OVE")))
+
+    # the other buffer replays, and the freed buffer takes the new event at the same edge
+    block = prepared(10)
+    run(block, event(1, [(0, 3)]) + [vertex(1)] + event(6, [(1, 2)]))
+    held = [b.index for b in block.buffers if b.state == model.FULL]
+    word = block.word_index
+    run(block, [header(6, 2, 1)])
+    check("repeated tag while replaying", strobes(block, "OVE", word), 1)
+    check("freed buffer taken", (block.link_state, block.fill), ("fill", held[0]))
+    run(block, ["W 0 1 %032x" % TRACK] + [FILLER] * 40 + [vertex(6)] + [FILLER] * 66)
+    block.finish()
+    check("freed buffer results", empties(block), ["01111111", "11011111"])
+
+    # a vertex accepted at the same edge takes the event out of the full state
+    block = prepared(10)
+    run(block, event(7, [(4, 3)]) + [vertex(7)])
+    word = block.word_index
+    run(block, event(7, [(5, 1)]) + [FILLER] * 70)
+    check("vertex wins against a repeated tag", strobes(block, "OVE", word), 0)
+    check("vertex wins results", empties(block)[0], "11110111")
+
+    # during a halt the repeated tag still discards the full event
+    block = prepared(10)
+    run(block, event(8, [(0, 2)]) + [FILLER, "A 0004 00000001"])
+    word = block.word_index
+    run(block, [header(8, 0, 1)])
+    check("repeated tag in a halt", (strobes(block, "OVE", word), states(block), block.link_state),
+          (1, [model.EMPTY, model.EMPTY], "drop"))
+
+
+def several_lost():
+    # a full event, an open event and a halt: one first header loses three events
+    block = prepared(10)
+    run(block, event(9, [(0, 2)]) + event(10, [(1, 2)])[:-1] + ["A 0004 00000001"])
+    before = block.counters["evt_drop"]
+    word = block.word_index
+    run(block, [header(9, 0, 1)])
+    check("three lost, one strobe", strobes(block, "OVE", word), 1)
+    check("three lost, buffers", (states(block), block.link_state), ([model.EMPTY, model.EMPTY], "drop"))
+    check("three lost, counter", block.counters["evt_drop"] - before, 1)
+
+    # an open event and a halt: one first header loses two
+    block = prepared(10)
+    run(block, event(11, [(1, 3)])[:-1] + ["A 0004 00000001"])
+    word = block.word_index
+    run(block, [header(12, 0, 1)])
+    check("two lost in a halt", (strobes(block, "OVE", word), states(block)), (1, [model.EMPTY, model.EMPTY]))
+
+    # a first header with trk_last cuts the open event and discards the full one
+    block = prepared(10)
+    run(block, event(13, [(0, 2)]) + event(14, [(1, 3)])[:-1])
+    word = block.word_index
+    run(block, [header(15, 0, 1, last=1)])
+    check("two lost by trk_last", (strobes(block, "OVE", word), states(block)), (1, [model.EMPTY, model.FULL]))
+    check("two lost by trk_last, tag", [b.tag for b in block.buffers if b.state == model.FULL], [15])
+
+
+def release_point():
+    for cone_tracks in (10, 16):
+        block = prepared(cone_tracks)
+        replay_words = block.replay_words
+        run(block, event(20, [(0, 2)]) + [vertex(20)])
+        start = block.word_index
+        run(block, event(21, [(1, 2)]))
+        run(block, [FILLER] * (start + replay_words - block.word_index))
+
+        # edge REPLAY_WORDS + 1: the SRAM captures the last word, both are dropped
+        word = block.word_index
+        run(block, [vertex(21), header(22, 0, 1, last=1)])
+        check("release edge at %d" % cone_tracks, word - start + 1, replay_words + 1)
+        check("dropped at the release edge at %d" % cone_tracks,
+              (strobes(block, "OVE", word), block.counters["vtx_drop"]), (1, 1))
+
+        # edge REPLAY_WORDS + 2: the vertex is accepted and the buffer opens
+        word = block.word_index
+        run(block, [vertex(21), header(23, 0, 1)])
+        check("taken after the release edge at %d" % cone_tracks,
+              (strobes(block, "OVE", word), block.counters["vtx_drop"], states(block)),
+              (0, 1, [model.FILLING, model.REPLAYING]))
 
 
 def bad_stimulus():
@@ -172,19 +325,340 @@ def bad_stimulus():
                                                "W 0 1 %032x" % 5, "V 01 0000 0000", "W 0 0 0"])
 
 
+# broken models for the directed sequences, each switched on by the runner
+
+class Mutant(model.Block):
+    active = False
+    unknown = False
+
+    # an entry that the real stimulus never loads reads as 0, and only the timing of the
+    # strobes is then compared
+    def track_key(self, word, lane, axis_phi, axis_tanl, z, zvar):
+        try:
+            return super().track_key(word, lane, axis_phi, axis_tanl, z, zvar)
+        except model.ModelError:
+            self.unknown = True
+            return model.make_key(0)
+
+
+class NoTagDiscard(Mutant):
+    def _discard_tag(self, tag):
+        if self.active:
+            return False
+        return super()._discard_tag(tag)
+
+
+class EarlyRelease(Mutant):
+    def word(self, header, last, data):
+        for buffer in self.buffers:
+            if self.active and buffer.state == model.REPLAYING and buffer.release_word == self.word_index:
+                buffer.state = model.EMPTY
+        super().word(header, last, data)
+
+
+class LateRelease(Mutant):
+    def word(self, header, last, data):
+        for buffer in self.buffers:
+            if self.active and buffer.state == model.REPLAYING and buffer.release_word == self.word_index:
+                buffer.release_word += 1
+        super().word(header, last, data)
+
+
+class NewestOperands(Mutant):
+    # pairs that reach the lane input at or after the edge that accepts the next vertex
+    # are computed with that vertex's operands
+    def _start_replay(self, k, buffer, z, zvar):
+        if self.active:
+            for event in self.in_flight:
+                self._mix(event, k, z, zvar)
+        super()._start_replay(k, buffer, z, zvar)
+        axes = list(buffer.axes)
+        tracks = [list(cone) for cone in buffer.tracks]
+        self.in_flight[-1]["contents"] = (axes, tracks, z, zvar)
+
+    def _mix(self, event, k, z, zvar):
+        axes, tracks, old_z, old_zvar = event["contents"]
+        first_pair = k - event["start"] - 3
+        results = []
+        for word, cone, empty, passes, total, order in event["results"]:
+            keys = []
+            for slot in range(self.cone_tracks):
+                if slot >= len(tracks[cone]):
+                    keys.append(0)
+                    continue
+                newest = cone * self.per_cone + slot // 2 >= first_pair
+                operands = (z, zvar) if newest else (old_z, old_zvar)
+                keys.append(self.track_key(tracks[cone][slot], slot % 2, axes[cone][0], axes[cone][1], *operands))
+            entries = model.sort_keys(keys)
+            empty, passes, total = model.combine(entries, self.shadow_thresholds)
+            results.append((word, cone, empty, passes, total, model.order_value(entries)))
+        event["results"] = results
+
+
+# state before and after a marked word
+
+def snapshot(block):
+    return {
+        "buffers": [(b.state, b.tag, b.tracks, b.release_word if b.state == model.REPLAYING else None)
+                    for b in block.buffers],
+        "link": block.link_state,
+        "fill": block.fill,
+        "halt": block.halt,
+        "pending": block.pending,
+        "counters": dict(block.counters),
+        "starts": [event["start"] for event in block.in_flight],
+    }
+
+
+def events_lost(before, after, word):
+    stored = [tracks for state, _, tracks, _ in before["buffers"] if state != model.EMPTY]
+    held = [tracks for state, _, tracks, _ in before["buffers"] if state in (model.FILLING, model.FULL)]
+    kept = [tracks for state, _, tracks, _ in after["buffers"] if state != model.EMPTY]
+    lost = sum(1 for tracks in held if not any(tracks is other for other in kept))
+    taken = any(not any(tracks is other for other in stored) for tracks in kept)
+    if word["first"] and not taken:
+        lost += 1
+    return lost, taken
+
+
+def buffers_in(state, snap):
+    return [(tag, release) for current, tag, _, release in snap["buffers"] if current == state]
+
+
+class Sequence:
+    def __init__(self, case, name, line, word_line, word, before, after, data, ove, log):
+        self.case = case
+        self.name = name
+        self.line = line
+        self.word_line = word_line
+        self.word = word
+        self.before = before
+        self.after = after
+        self.data = data
+        self.ove = ove
+        self.log = log
+        self.lost, self.taken = events_lost(before, after, data)
+
+    def check(self, what, got, wanted):
+        check("%s %s at word %d: %s" % (self.case, self.name, self.word, what), got, wanted)
+
+
+def check_sequence(sequence, previous, replay_words):
+    before = sequence.before
+    after = sequence.after
+    data = sequence.data
+    name = sequence.name
+    full = buffers_in(model.FULL, before)
+
+    if name.startswith("tag_reissue"):
+        sequence.check("first header", data["first"], 1)
+        sequence.check("full tag", [tag for tag, _ in full], [data["tag"]])
+        sequence.check("lost, taken, strobes", (sequence.lost, sequence.taken, sequence.ove), (1, True, 1))
+    if name == "tag_reissue_replaying":
+        sequence.check("replaying", len(buffers_in(model.REPLAYING, before)), 1)
+        freed = [index for index, (state, _, _, _) in enumerate(before["buffers"]) if state == model.FULL]
+        sequence.check("freed buffer taken", after["fill"], freed[0])
+    if name == "tag_reissue_256":
+        tags = []
+        for header, last, fields in reversed(sequence.log[:-1]):
+            if last:
+                break
+            if header and fields["first"]:
+                tags.append(fields["tag"])
+        sequence.check("first headers since trk_last", sorted(tags), sorted(set(range(256)) - {data["tag"]}))
+    if name == "lose_two_halt":
+        sequence.check("open, halt", (before["link"], before["halt"]), ("fill", 1))
+        sequence.check("lost, strobes", (sequence.lost, sequence.taken, sequence.ove), (2, False, 1))
+    if name == "lose_three":
+        sequence.check("open, halt, full tag", (before["link"], before["halt"], [tag for tag, _ in full]),
+                       ("fill", 1, [data["tag"]]))
+        sequence.check("lost, strobes", (sequence.lost, sequence.taken, sequence.ove), (3, False, 1))
+    if name == "lose_two_last":
+        sequence.check("first with trk_last", (data["first"], data["last"]), (1, 1))
+        sequence.check("open, full", (before["link"], len(full)), ("fill", 1))
+        sequence.check("lost, strobes", (sequence.lost, sequence.taken, sequence.ove), (2, True, 1))
+    if name == "release_drop":
+        replaying = buffers_in(model.REPLAYING, before)
+        start = max(before["starts"])
+        sequence.check("edge of the word", sequence.word - start + 1, replay_words + 1)
+        sequence.check("replay ends at this edge", [release for _, release in replaying], [sequence.word])
+        sequence.check("vertex for the full buffer", [before["pending"][0]] if before["pending"] else [],
+                       [tag for tag, _ in full])
+        sequence.check("vertex dropped", after["counters"]["vtx_drop"] - before["counters"]["vtx_drop"], 1)
+        sequence.check("lost, strobes", (data["first"], sequence.lost, sequence.taken, sequence.ove), (1, 1, False, 1))
+    if name == "release_take":
+        sequence.check("after the release edge", previous.get("release_drop", -2) + 1, sequence.word)
+        sequence.check("vertex for the full buffer", [before["pending"][0]] if before["pending"] else [],
+                       [tag for tag, _ in full])
+        sequence.check("vertex accepted", after["starts"][-1:], [sequence.word])
+        sequence.check("taken, strobes", (data["first"], sequence.lost, sequence.taken, sequence.ove), (1, 0, True, 0))
+    if name == "spacing":
+        sequence.check("vertex accepted", after["starts"][-1:], [sequence.word])
+    previous[name] = sequence.word
+
+
+MUTANTS = {
+    NoTagDiscard: ("tag_reissue", "tag_reissue_replaying", "tag_reissue_256", "lose_three"),
+    EarlyRelease: ("release_drop",),
+    LateRelease: ("release_drop",),
+    NewestOperands: ("spacing",),
+}
+
+
+def run_case(name, block, window=None):
+    # window: the first and last stimulus line in which a mutant is switched on
+    with open(os.path.join(CASES_DIR, name, "stim.txt")) as stim:
+        lines = stim.read().splitlines()
+    sequences = []
+    markers = []
+    log = []
+    for number, line in enumerate(lines):
+        if window is not None:
+            block.active = window[0] <= number <= window[1]
+        parts = line.split()
+        if parts[:2] == ["#", "sequence"]:
+            markers.append((parts[2], number))
+            continue
+        if not parts or parts[0] != "W":
+            block.command(line)
+            continue
+        fields = model.unpack_header(int(parts[3], 16))
+        data = {"first": int(parts[1]) & fields["first"], "last": int(parts[2]), "tag": fields["tag"]}
+        log.append((int(parts[1]), int(parts[2]), fields))
+        word = block.word_index
+        before = snapshot(block)
+        block.command(line)
+        if markers:
+            after = snapshot(block)
+            ove = sum(1 for _, _, _, text in block.expect if text == "OVE %d" % word)
+            for marker, marker_line in markers:
+                sequences.append(Sequence(name, marker, marker_line, number, word, before, after, data, ove,
+                                          list(log)))
+            markers = []
+    block.finish()
+    return block, lines, sequences
+
+
+def wanted_lines(name):
+    with open(os.path.join(CASES_DIR, name, "expect.txt")) as expect:
+        return [line.strip() for line in expect if line.strip() and not line.startswith("#")]
+
+
+def cone_tracks_of(lines):
+    for line in lines:
+        parts = line.split()
+        if parts[:2] == ["#", "cone_tracks"]:
+            return int(parts[2])
+    return None
+
+
+def counters_follow_strobes(name, lines, expect):
+    # every counter read equals the strobes since the last rst_n, so EVT_DROP counts strobes
+    kinds = {"0024": "OVE", "0028": "OVC", "002c": "LAT"}
+    word = 0
+    since = 0
+    for line in lines:
+        parts = line.split()
+        if not parts:
+            continue
+        if parts[0] == "W":
+            word += 1
+        elif parts[0] == "X":
+            since = word
+        elif parts[0] == "R" and parts[1] in kinds:
+            count = sum(1 for text in expect
+                        if text.split()[0] == kinds[parts[1]] and since <= int(text.split()[1]) < word)
+            check("%s counter %s at word %d" % (name, parts[1], word), int(parts[2], 16), count)
+
+
+def timing(lines):
+    return [line.split()[:2] for line in lines]
+
+
+def mutant_caught(name, cone_tracks, mutant, window, wanted):
+    block = mutant(cone_tracks)
+    try:
+        run_case(name, block, window)
+    except model.ModelError as error:
+        if "the model reads" in str(error):
+            return True
+        return "stopped: %s" % error
+    if timing(block.expect_lines()) != timing(wanted):
+        return True
+    if block.unknown:
+        return "same timing, and an entry that was never loaded"
+    return block.expect_lines() != wanted
+
+
 def cases():
-    folder = os.path.join(ROOT, "tests", "cases")
-    names = sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "stim.txt")))
+    names = sorted(name for name in os.listdir(CASES_DIR) if os.path.isfile(os.path.join(CASES_DIR, name, "stim.txt")))
     check("case folders", len(names) >= 9, True)
+    found = {}
     for name in names:
-        block = model.run_file(os.path.join(folder, name, "stim.txt"))
-        with open(os.path.join(folder, name, "expect.txt")) as expect:
-            wanted = [line.strip() for line in expect if line.strip() and not line.startswith("#")]
-        check("case %s" % name, block.expect_lines(), wanted)
+        with open(os.path.join(CASES_DIR, name, "stim.txt")) as stim:
+            cone_tracks = cone_tracks_of(stim.read().splitlines())
+        check("case %s states its cone capacity" % name, cone_tracks is not None, True)
+        check("case %s cone capacity" % name, cone_tracks, 13 if name == "odd13" else 10)
+        try:
+            block, lines, sequences = run_case(name, model.Block(cone_tracks or 10))
+        except model.ModelError as error:
+            check("case %s runs" % name, str(error), None)
+            continue
+        wanted = wanted_lines(name)
+        got = block.expect_lines()
+        differ = [number for number, pair in enumerate(zip(got, wanted)) if pair[0] != pair[1]]
+        if differ:
+            check("case %s line %d" % (name, differ[0] + 1), got[differ[0]], wanted[differ[0]])
+        check("case %s lines" % name, len(got), len(wanted))
+        counters_follow_strobes(name, lines, block.expect_lines())
+        words = sum(1 for line in lines if line.startswith("W "))
+        check("case %s is short" % name, words <= 3000, True)
+
+        previous = {}
+        for sequence in sequences:
+            check_sequence(sequence, previous, block.replay_words)
+            found.setdefault(sequence.name, set()).add(name)
+
+        # three vertices at the closest spacing, each with its own operands
+        spacing = [sequence for sequence in sequences if sequence.name == "spacing"]
+        if spacing:
+            starts = [sequence.word - spacing[0].word + 1 for sequence in spacing]
+            step = block.replay_words + 1
+            check("%s spacing edges" % name, starts, [1, step + 1, 2 * step + 1])
+            operands = {sequence.before["pending"][1:] for sequence in spacing}
+            check("%s spacing operands differ" % name, len(operands), len(spacing))
+
+        # each sequence alone catches its broken model, switched on for the marked word only
+        for mutant, targets in MUTANTS.items():
+            for sequence in sequences:
+                if sequence.name not in targets:
+                    continue
+                if mutant is NewestOperands and not sequence.before["starts"]:
+                    continue
+                caught = mutant_caught(name, cone_tracks, mutant, (sequence.line, sequence.word_line), wanted)
+                check("%s %s at word %d catches %s" % (name, sequence.name, sequence.word, mutant.__name__),
+                      caught, True)
+
+    wanted = {
+        "tag_reissue": {"overflow"},
+        "tag_reissue_replaying": {"overflow"},
+        "tag_reissue_256": {"halt"},
+        "lose_two_halt": {"halt"},
+        "lose_three": {"halt"},
+        "lose_two_last": {"overflow"},
+        "release_drop": {"vertex"},
+        "release_take": {"vertex"},
+        "spacing": {"vertex"},
+    }
+    check("sequences in the cases", found, wanted)
+    with open(os.path.join(CASES_DIR, "README.rst")) as readme:
+        text = readme.read()
+    check("sequences named in the README", sorted(name for name in wanted if "``%s``" % name not in text), [])
 
 
 def main():
-    for test in (hand_track, small_values, combiner, tie_order, network, latency, bad_stimulus, cases):
+    for test in (hand_track, small_values, combiner, tie_order, network, latency, tag_rule, several_lost,
+                 release_point, bad_stimulus, cases):
         test()
     if failures:
         print("test_model: %d failed" % len(failures))
