@@ -198,9 +198,10 @@ every word.
    buffer returns to empty) and ``trk_ovf_event`` is strobed. The new event
    takes an empty buffer, which becomes filling, with all eight track counts
    cleared, the header's tag stored, and the header processed as in rule 3. If no buffer is empty (one is full and one is replaying, or a
-   halt is requested), the event is dropped up to its ``trk_last``, the full
-   and replaying buffers stay untouched, and ``trk_ovf_event`` is strobed
-   once.
+   halt is requested), the event is dropped up to its ``trk_last`` and
+   ``trk_ovf_event`` is strobed once. The replaying buffer stays untouched,
+   and so does the full buffer unless its tag is repeated (below), which
+   discards it whether the new event is taken or dropped.
 #. Any other word outside an event is dropped. The first word of each run of
    such words strobes ``trk_ovf_event``. This covers the remainder of an event
    that was cut by a reset, and the link's filler words between events, so

@@ -95,6 +95,8 @@ module link_in
   // event opening
   logic       first_header;
   logic [1:0] buffer_empty;
+  logic [7:0] full_tag;
+  logic       tag_reissued;
   logic       buffer_free;
   logic       new_buffer;
   logic       event_opens;
@@ -105,9 +107,14 @@ module link_in
   assign buffer_empty[0] = buffer_state[1:0] == EMPTY;
   assign buffer_empty[1] = buffer_state[3:2] == EMPTY;
 
-  // an open event gives its own buffer to the event that replaces it
-  assign buffer_free = event_open | (|buffer_empty);
-  assign new_buffer = event_open ? fill_buffer : ~buffer_empty[0];
+  // a full buffer whose tag is issued again is discarded, unless a vertex starts it at this edge
+  assign full_tag = buffer_full[1] ? buffer_tag[15:8] : buffer_tag[7:0];
+  assign tag_reissued = first_header & (|buffer_full) & (full_tag == header_tag) & ~(|replay_start);
+
+  // the link gives the buffer it frees, an open event's or a reissued tag's, to the new event
+  // an empty buffer is preferred, and the full one is taken only when tag_reissued frees it, never at a vertex start
+  assign buffer_free = event_open | (|buffer_empty) | tag_reissued;
+  assign new_buffer = event_open ? fill_buffer : ~buffer_empty[0] & (buffer_empty[1] | buffer_full[1]);
   assign event_opens = first_header & buffer_free & ~halt_active;
   assign event_refused = first_header & ~event_opens;
   assign open_discarded = first_header & event_open;
@@ -232,6 +239,8 @@ module link_in
       state_next = state;
       if (open_discarded && fill_buffer == INDEX)
         state_next = EMPTY;
+      if (tag_reissued && state == FULL)
+        state_next = EMPTY;
       if (opens_here)
         state_next = FILLING;
       if (event_closes && current_buffer == INDEX)
@@ -300,7 +309,7 @@ module link_in
   logic event_strobe;
   logic cone_strobe;
 
-  assign event_strobe = open_discarded | event_refused | (stray_word & ~outside_run) | other_discarded;
+  assign event_strobe = open_discarded | tag_reissued | event_refused | (stray_word & ~outside_run) | other_discarded;
   assign cone_strobe = cone_refused | track_refused;
 
   always_ff @(posedge clk) begin
@@ -311,10 +320,11 @@ module link_in
   assign evt_drop = trk_ovf_event;
   assign cone_drop = trk_ovf_cone;
 
-  // two full buffers never coexist, and only a filling buffer is written
+  // two full buffers never coexist, a full buffer's tag is unique, and only a filling buffer is written
   always @(posedge clk) begin
     if (!rst) begin
       assert (buffer_full != 2'b11);
+      assert (!(event_open && (|buffer_full) && buffer_tag[15:8] == buffer_tag[7:0]));
       assert (!buffer_write || state_of(buffer_state, fill_buffer) == FILLING);
     end
   end

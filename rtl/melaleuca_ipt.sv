@@ -1,7 +1,7 @@
 module melaleuca_ipt
   import melaleuca_pkg::*;
 #(
-  parameter int CONE_TRACKS = 16
+  parameter int CONE_TRACKS = 10
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -351,6 +351,65 @@ module frontend_tb;
     put_tracks(2);
     put_event(14, '{16, 16, 16, 16, 16, 16, 16, 16});
     put_vertex(14);
+    accept_word = words_queued;
+
+    // tag 15 issued again by the header that cuts event 16, and the early vertex of the new event 15
+    pad_to(accept_word + REPLAY_WORDS + 2);
+    put_event(15, '{-1, 3, -1, -1, -1, -1, -1, -1});
+    put_header(1'b1, 0, 16);
+    put_tracks(2);
+    put_header(1'b1, 2, 15);
+    put_tracks(3);
+    put_vertex(15);
+    put_tracks(2);
+    put_header(1'b0, 6, 15);
+    put_tracks(1, 1'b1);
+    put_vertex(15);
+    accept_word = words_queued;
+
+    // tag 17 issued again while event 18 replays, so the new event can only take the freed buffer
+    put_event(18, '{2, -1, -1, -1, -1, -1, -1, 1});
+    pad_to(accept_word + REPLAY_WORDS + 2);
+    put_vertex(18);
+    accept_word = words_queued;
+    pad_to(accept_word + REPLAY_WORDS - 8);
+    put_event(17, '{-1, -1, -1, 3, -1, -1, -1, -1});
+    put_header(1'b1, 1, 17);
+    put_tracks(5);
+    put_header(1'b0, 4, 17);
+    put_vertex(17);
+    put_tracks(4);
+    put_header(1'b0, 5, 17, 1'b1);
+    put_vertex(17);
+    accept_word = words_queued;
+
+    // the vertex of event 19 is accepted at the edge of a first header that repeats its tag
+    pad_to(accept_word + REPLAY_WORDS + 2);
+    put_event(19, '{-1, -1, 4, -1, -1, -1, -1, -1});
+    put_tracks(1);
+    put_vertex(19);
+    accept_word = words_queued;
+    put_event(19, '{1, 2, -1, -1, -1, -1, -1, -1});
+    pad_to(accept_word + REPLAY_WORDS + 2);
+    put_vertex(19);
+    accept_word = words_queued;
+
+    // during a halt, one header cuts event 21, discards event 20 and is dropped itself
+    pad_to(accept_word + REPLAY_WORDS + 2);
+    put_event(20, '{3, -1, -1, -1, -1, -1, -1, -1});
+    put_header(1'b1, 0, 21);
+    put_tracks(2);
+    put_halt(1'b1);
+    put_header(1'b1, 1, 20);
+    put_tracks(2, 1'b1);
+    put_halt(1'b0);
+    put_vertex(20);
+    put_tracks(3);
+
+    // a first header with trk_last repeats the tag of the full event 22
+    put_event(22, '{-1, 2, -1, -1, -1, -1, -1, -1});
+    put_header(1'b1, 3, 22, 1'b1);
+    put_vertex(22);
     put_tracks(REPLAY_WORDS + 4);
   endtask
 
@@ -360,8 +419,11 @@ module frontend_tb;
     int tag;
     int choice;
     int cone;
+    tag = 0;
     for (int e = 0; e < RANDOM_EVENTS; e++) begin
-      tag = 32 + e % 200;
+      // one event in ten repeats the tag of the one before
+      if (e == 0 || $urandom_range(9) != 0)
+        tag = 32 + e % 200;
       choice = $urandom_range(99);
 
       if (choice < 8) begin
@@ -638,6 +700,12 @@ module frontend_tb;
   int seen_first_last = 0;
   int seen_even_last = 0;
   int seen_header_flush = 0;
+  int seen_reissue = 0;
+  int seen_reissue_replaying = 0;
+  int seen_reissue_vertex = 0;
+  int seen_reissue_halt = 0;
+  int seen_reissue_last = 0;
+  int seen_three_lost = 0;
 
   task automatic reference_reset();
     ref_state[0] = EMPTY;
@@ -697,11 +765,13 @@ module frontend_tb;
     bit      event_strobe;
     bit      cone_strobe;
     bit      closes_other;
+    logic [7:0] tag;
 
     edge_count++;
     previous = ref_state;
     first = sampled_header && sampled_data[HDR_FIRST];
     cone = int'(sampled_data[HDR_CONE+:3]);
+    tag = sampled_data[HDR_TAG+:8];
 
     // vertex decision
     accept = 1'b0;
@@ -744,6 +814,28 @@ module frontend_tb;
         seen_open_discard++;
         ref_state[ref_fill] = EMPTY;
       end
+
+      // a repeated tag discards the full event, unless its vertex wins at this edge
+      for (int b = 0; b < 2; b++) begin
+        if (previous[b] == FULL && ref_tag[b] == tag) begin
+          if (accept && accept_buffer == b) begin
+            seen_reissue_vertex++;
+          end else begin
+            ref_state[b] = EMPTY;
+            event_strobe = 1'b1;
+            seen_reissue++;
+            if (previous[1 - b] == REPLAYING)
+              seen_reissue_replaying++;
+            if (halt_active)
+              seen_reissue_halt++;
+            if (halt_active && ref_mode == OPEN)
+              seen_three_lost++;
+            if (sampled_last)
+              seen_reissue_last++;
+          end
+        end
+      end
+
       for (int b = 0; b < 2; b++)
         if (ref_state[b] == EMPTY)
           chosen = b;
@@ -751,7 +843,7 @@ module frontend_tb;
         ref_mode = OPEN;
         ref_fill = chosen;
         ref_state[chosen] = FILLING;
-        ref_tag[chosen] = sampled_data[HDR_TAG+:8];
+        ref_tag[chosen] = tag;
         for (int c = 0; c < CONES; c++)
           ref_count[chosen][c] = 0;
         ref_cone = cone;
@@ -943,10 +1035,18 @@ module frontend_tb;
     require(seen_first_last, "first header with trk_last");
     require(seen_even_last, "trk_last on an even track");
     require(seen_header_flush, "held track written at a header");
+    require(seen_reissue, "first header repeating the tag of the full buffer");
+    require(seen_reissue_replaying, "repeated tag while the other buffer replays");
+    require(seen_reissue_vertex, "repeated tag at the edge that accepts the full buffer's vertex");
+    require(seen_reissue_halt, "repeated tag during a halt");
+    require(seen_reissue_last, "repeated tag on a first header with trk_last");
+    require(seen_three_lost, "one header losing three events");
     $display("idle 1 in %0d, vertex phase %0d: %0d words, %0d vertices accepted, %0d pairs and %0d tracks checked",
              idle_period, vertex_phase, words_sent, seen_accept, checked_pairs, checked_valid);
     $display("strobes: %0d trk_ovf_event, %0d trk_ovf_cone, %0d vertex drops", event_strobes, cone_strobes,
              dut_drops);
+    $display("repeated tags: %0d full events discarded, %0d while the other buffer replayed, %0d vertices won",
+             seen_reissue, seen_reissue_replaying, seen_reissue_vertex);
     if (errors == 0)
       $display("FRONTEND PASS");
     else
