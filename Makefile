@@ -1,0 +1,87 @@
+include flow/config.mk
+
+FLOW := build/flow
+NUM_CORES ?= 8
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ORFS_RESULTS := $(FLOW)/orfs/results/asap7/melaleuca_ipt/base
+
+# yosys-abc hangs with a long TMPDIR where TERM is unset, as in CI
+export TMPDIR := /tmp
+export NUM_CORES
+
+# $(call openroad,script): one stage in openroad, its log under build/flow/logs
+openroad = openroad -no_init -no_splash -exit $(1) > $(FLOW)/logs/$(basename $(@F)).log 2>&1 \
+  || (tail -30 $(FLOW)/logs/$(basename $(@F)).log; false)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn global_place scan place ci ci-test ci-signoff image FORCE
+synth: $(FLOW)/1_synth.v
+floorplan: $(FLOW)/2_floorplan.odb
+pdn: $(FLOW)/3_pdn.odb
+global_place: $(FLOW)/4_1_global_place.odb
+scan: $(FLOW)/4_2_scan.odb
+place: $(FLOW)/4_3_place.odb
+
+# a stage runs again only when the content of its inputs changes
+INPUTS_1_synth := design.json $(RTL) flow/config.mk
+INPUTS_2_floorplan := $(FLOW)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/regions.tcl flow/libraries.tcl
+INPUTS_3_pdn := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl flow/parasitics.tcl
+INPUTS_4_1_global_place := $(FLOW)/3_pdn.odb flow/global_place.tcl flow/regions.tcl flow/libraries.tcl flow/parasitics.tcl
+INPUTS_4_2_scan := $(FLOW)/4_1_global_place.odb flow/scan.tcl flow/scan_stitch.tcl flow/libraries.tcl
+INPUTS_4_3_place := $(FLOW)/4_2_scan.odb flow/place.tcl flow/regions.tcl constraints/func.sdc flow/libraries.tcl flow/parasitics.tcl
+
+$(FLOW)/%.stamp: FORCE
+	@mkdir -p $(@D)/logs
+	@echo '$(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)' | cat - $(INPUTS_$*) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+.PRECIOUS: $(FLOW)/%.stamp
+
+$(FLOW)/2_floorplan.stamp: $(FLOW)/1_synth.v
+$(FLOW)/3_pdn.stamp: $(FLOW)/2_floorplan.odb
+$(FLOW)/4_1_global_place.stamp: $(FLOW)/3_pdn.odb
+$(FLOW)/4_2_scan.stamp: $(FLOW)/4_1_global_place.odb
+$(FLOW)/4_3_place.stamp: $(FLOW)/4_2_scan.odb
+
+# synthesis by the flow scripts, at the slow corner; the platform's list of cells not to use is replaced whole
+$(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
+	rm -rf $(FLOW)/orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW)/orfs \
+	  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_RESULTS)/1_2_yosys.v > $(FLOW)/logs/1_synth.log 2>&1 \
+	  || (tail -30 $(FLOW)/logs/1_synth.log; false)
+	cp $(FLOW)/orfs/reports/asap7/melaleuca_ipt/base/synth_stat.txt $(FLOW)/logs/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
+	NETLIST=$(FLOW)/1_synth.v OUTPUT=$@ $(call openroad,flow/floorplan.tcl)
+
+$(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.stamp
+	INPUT=$(FLOW)/2_floorplan.odb OUTPUT=$@ $(call openroad,flow/pdn.tcl)
+
+$(FLOW)/4_1_global_place.odb: $(FLOW)/4_1_global_place.stamp
+	INPUT=$(FLOW)/3_pdn.odb OUTPUT=$@ $(call openroad,flow/global_place.tcl)
+
+$(FLOW)/4_2_scan.odb: $(FLOW)/4_2_scan.stamp
+	INPUT=$(FLOW)/4_1_global_place.odb OUTPUT=$@ $(call openroad,flow/scan.tcl)
+
+$(FLOW)/4_3_place.odb: $(FLOW)/4_3_place.stamp
+	INPUT=$(FLOW)/4_2_scan.odb OUTPUT=$@ $(call openroad,flow/place.tcl)
+
+# ci: the flow through placement, held to its constraints, the grid and the floorplan
+ci: $(FLOW)/4_3_place.odb
+	INPUT=$< MODE=func $(call openroad,flow/ci_checks.tcl)
+	INPUT=$< MODE=shift $(call openroad,flow/ci_checks.tcl)
+	signoff run signoff/melaleuca_ipt.toml --early $< --out build/signoff-early
+	python3 scripts/check_floorplan.py $(FLOW)/2_floorplan.odb $<
+
+# the test command; with -k the flow runs even when the bench fails
+ci-test: ci-signoff ci
+
+ci-signoff:
+	signoff run signoff/melaleuca_ipt.toml --only lock,design,bench --out build/signoff-ci
+
+# layout picture for the documents
+image: $(FLOW)/4_3_place.odb
+	INPUT=$< OUTPUT=$(FLOW)/placement_boxes.txt $(call openroad,flow/image.tcl)
+	klayout -zz -rd boxes=$(FLOW)/placement_boxes.txt -rd png=runs/placement.png \
+	  -rd title="melaleuca_ipt placed at $$(git rev-parse --short HEAD)" -r flow/image.py

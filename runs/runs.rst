@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow on the whole block at 943 ps. Slack is at the
+SS corner (0.63 V, 100 C) with the constraints of constraints/func.sdc; before
+the clock tree the clocks are ideal and the wires are estimated from the
+placement. SRAM timing rests on the typical-only Liberty of the fakeram
+macros, so every slack here is an estimate. Overflow and DRC count wait for
+routing. Area is the design area with the macros.
+
+===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
+run   RTL        stage reached      WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area um2   record
+===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
+S1    1fe67c8    synthesis                                                         16,421     block_synthesis.rst
+P1    1fe67c8    placement, repair  +47.6     0        -6.8      not routed       17,395     block_placement.rst, run 1
+P2    1fe67c8    placement, repair  +43.6     0        +21.1     not routed       17,421     block_placement.rst, run 2
+P3    1fe67c8    placement, repair  +50.2     0        +20.6     not routed       17,680     block_placement.rst, run 3
+===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
+
+.. figure:: placement.png
+
+   Run P3 after placement with repair: macros grey, scan flops dark blue,
+   other cells light blue.
