@@ -11,6 +11,11 @@
     "rtl/replay.sv",
     "rtl/sram_beamspot.sv",
     "rtl/sram_likelihood.sv",
+    "rtl/compressor_4to2.sv",
+    "rtl/compressor_tree.sv",
+    "rtl/booth_rows.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/leading_one.sv",
     "rtl/lane.sv",
     "rtl/sorter.sv",
     "rtl/combiner.sv",
@@ -32,7 +37,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload +idle=16"]
+    "plusargs": [
+      "+test=workload +case=workload +idle=16",
+      "+test=workload +case=workload +idle=4",
+      "+case=cones +idle=burst",
+      "+case=saturation",
+      "+case=overflow +idle=4",
+      "+case=vertex",
+      "+case=vertex +idle=4",
+      "+case=halt",
+      "+case=halt +idle=4",
+      "+case=reset_clk +idle=burst",
+      "+case=reset_ahb",
+      "+test=async"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/melaleuca_model.py",

@@ -167,7 +167,9 @@ config write, not halted                     ERROR, register unchanged
                                              domain has loaded its shadows,
                                              then OKAY
 ``COMMIT``, not halted                       ERROR, ``CTRL`` unchanged
-table write to a staging word, halted        OKAY, no wait state
+table write to a staging word, halted        OKAY, no wait state (two wait
+                                             states in the first cycles after
+                                             ``hresetn`` ended an access)
 table access to the SRAM, halted             wait states for the handshake,
                                              then OKAY
 table access, not halted                     ERROR, table unchanged
@@ -249,11 +251,16 @@ halt request during a replay                  the replay and every valid bit dra
 halt cleared                                  events accepted from the next first
                                               header
 table or config access while running          ERROR, nothing written
-table access during ``rst_n``                 ERROR; a write either took place
-                                              before the reset or not at all
+table access during ``rst_n``                 ERROR when the slave sees the reset
+                                              flag: a write took place before the
+                                              reset or not at all. OKAY when the
+                                              request reached the ``clk`` side after
+                                              a short reset had ended: the write
+                                              took place once
 ``rst_n`` shorter than an ``hclk`` cycle      the reset flag holds until the request
 during a table access                         is seen low, so the slave answers ERROR
 ``hresetn`` during a table access             the request drops; a request that was
                                               raised is performed once by the ``clk``
-                                              side
+                                              side; a transfer whose data phase meets
+                                              the reset raises no request
 ============================================= ==========================================

@@ -365,7 +365,9 @@ sort on ``n = CONE_TRACKS`` inputs, with the comparators given by this loop
 Each (p, k) pair is one level, ten levels for 9 to 16 inputs, and the network
 has 63 comparators at 16. A comparator moves the larger key to position
 ``a``; it exchanges the two entries only when the key at ``b`` is strictly
-greater, so equal keys keep their order. Two levels form one pipeline stage.
+greater. The network is not stable, so the order of equal keys is the one
+that this comparator list gives (keys 1, 2, 3, 2 in slots 0 to 3 give the
+order 2, 3, 1, 0), and the model follows the same list. Two levels form one pipeline stage.
 ``res_order`` lists the slot indices from position 0 (largest) upwards, position
 ``r`` in bits ``4r+3:4r``. An empty cone gives the identity order, since all
 its keys are equal.
