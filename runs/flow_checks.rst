@@ -32,8 +32,8 @@ an unconnected ``DFFHQNx1`` added                ``1 registers without scan``, a
                                                  unclocked pin
 one ``clk`` register swapped with one ``hclk``   ``chain 0 holds registers of ['clk', 'hclk'], clk alone expected``
 register between chains 0 and 15
-a synchronizer's first stage moved to the end    ``chain 2 ends on u_table_port/u_halt_sync/first$_DFF_P_, which
-of chain 2                                       samples the other clock``
+a synchronizer's first stage moved to the end    ``chain 2 ends on u_table_port/u_halt_sync/first$_DFF_P_``,
+of chain 2                                       ``which samples the other clock``
 lane 0 cells moved into the link band            ``region link at 149.9%, 60% at most``
 the placed database given as the floorplan       ``utilization 56.8% at the floorplan, 53% expected``
 core sized at 1.6 wide to 1 tall                 ``core aspect 1.597, 1.25 expected``

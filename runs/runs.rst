@@ -15,9 +15,12 @@ S1    1fe67c8    synthesis                                                      
 P1    1fe67c8    placement, repair  +47.6     0        -6.8      not routed       17,395     block_placement.rst, run 1
 P2    1fe67c8    placement, repair  +43.6     0        +21.1     not routed       17,421     block_placement.rst, run 2
 P3    1fe67c8    placement, repair  +50.2     0        +20.6     not routed       17,680     block_placement.rst, run 3
+S2    ef9fd49    synthesis                                                         15,798     block_synthesis.rst
+P4    ef9fd49    placement, repair  +50.2     0        +20.6     not routed       16,998     block_placement.rst, run 4
+P5    ef9fd49    placement, repair  +34.2     0                  not routed       17,131     block_placement.rst, run 5
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
 
-   Run P3 after placement with repair: macros grey, scan flops dark blue,
+   Run P4 after placement with repair: macros grey, scan flops dark blue,
    other cells light blue.
