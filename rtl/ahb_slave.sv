@@ -139,7 +139,7 @@ module ahb_slave (
   state_t      state;
   state_t      next_state;
   logic        ctrl_halt;
-  logic [1:0]  ctrl_data;
+  logic [31:0] write_data;
   logic        commit_kind;
   logic [1:0]  quiet;
   logic [1:0]  age;
@@ -207,7 +207,7 @@ module ahb_slave (
       end
 
       STATE_CTRL: begin
-        if (~ctrl_data[1]) begin
+        if (~write_data[1]) begin
           halt_write = 1'b1;
           next_state = STATE_IDLE;
         end else if (halted_now & ~clk_reset_seen) begin
@@ -303,7 +303,7 @@ module ahb_slave (
       state <= next_state;
 
       if (halt_write | (finish & commit_kind)) begin
-        ctrl_halt <= ctrl_data[0];
+        ctrl_halt <= write_data[0];
       end
 
       if (state == STATE_IDLE) begin
@@ -334,11 +334,17 @@ module ahb_slave (
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (state == STATE_IDLE) begin
-      ctrl_data <= ahb_wdata[1:0];
-    end
-  end
+  // write data
+  // Writes take HWDATA at the end of their first data-phase cycle and use this copy in their wait
+  // states. The edge that raises a request can be the first at which hresetn is sampled low, when
+  // hrst is still low and HWDATA already holds the junk of a master in reset.
+  pipe_reg #(.WIDTH(32)) u_write_data (
+    .clk        (hclk),
+    .load       (transfer),
+    .test_enable(scan_en),
+    .d          (ahb_wdata),
+    .q          (write_data)
+  );
 
   assign halt_request = ctrl_halt;
 
@@ -401,6 +407,10 @@ module ahb_slave (
 
   // staging register
   // the last word of an entry is loaded with the raise, the others by their own writes
+  logic [31:0] stage_data;
+
+  assign stage_data = (state == STATE_IDLE) ? ahb_wdata : write_data;
+
   for (genvar position = 0; position < 4; position++) begin : gen_stage
     logic load;
 
@@ -410,7 +420,7 @@ module ahb_slave (
       .clk        (hclk),
       .load       (load),
       .test_enable(scan_en),
-      .d          (ahb_wdata),
+      .d          (stage_data),
       .q          (access_wdata[32 * position +: 32])
     );
   end

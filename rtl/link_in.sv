@@ -258,7 +258,10 @@ module link_in
 
     always_comb begin
       count_next = count;
-      count_next[cone_current*COUNT_BITS+:COUNT_BITS] = track_count + 1'b1;
+      for (int cone = 0; cone < CONES; cone++) begin
+        if (cone == int'(cone_current))
+          count_next[cone*COUNT_BITS+:COUNT_BITS] = track_count + 1'b1;
+      end
       if (opens_here)
         count_next = '0;
     end

@@ -224,6 +224,7 @@ module ahb_tb;
   int error_count = 0;
   int scenario_count = 0;
   int outcome [0:2];
+  int bus_reset_outcome [0:1];
   int early_flags = 0;
 
   task automatic fail(input string message);
@@ -980,6 +981,66 @@ module ahb_tb;
     wait_status(32'h1, 20, "after hresetn");
   endtask
 
+  // hresetn during the last word of a table write, from the hclk_offset-th falling edge after its
+  // address phase goes out. A master in reset drives junk on HWDATA, so a word taken from the bus
+  // then shows in the entry.
+  task automatic write_under_bus_reset(input int table_id, input int entry, input int hclk_offset,
+                                       input int length);
+    logic [127:0] old_value;
+    logic [127:0] new_value;
+    logic [127:0] now_value;
+    int           count_before;
+    int           last;
+    longint       raise_before;
+    logic         raised;
+
+    scenario_count++;
+    last = words_of(table_id) - 1;
+    old_value = model[table_id * 256 + entry];
+    new_value = random_entry(table_id);
+    stage_entry(table_id, entry, new_value);
+    count_before = write_count[table_id * 256 + entry];
+    raise_before = access_raise_time;
+
+    list_clear();
+    list_add(1'b1, entry_addr(table_id, entry, last), new_value[32 * last +: 32]);
+    fork
+      run_bus();
+      begin
+        repeat (hclk_offset) @(negedge hclk);
+        hresetn = 1'b0;
+        ahb_trans = 2'b00;
+        ahb_wdata = ~new_value[32 * last +: 32];
+        repeat (length) @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join
+    hclk_cycles(1);
+    config_beam_var = 16'd0;
+    for (int index = 0; index < 3; index++) begin
+      config_threshold[index] = 18'd0;
+    end
+
+    hclk_cycles(20);
+    now_value = mem_entry(table_id, entry);
+    raised = access_raise_time != raise_before;
+    if (raised && (now_value !== new_value || write_count[table_id * 256 + entry] != count_before + 1)) begin
+      fail($sformatf("write raised under hresetn (offset %0d, length %0d) left %h after %0d writes, new %h",
+                     hclk_offset, length, now_value, write_count[table_id * 256 + entry] - count_before,
+                     new_value));
+    end
+    if (!raised && (now_value !== old_value || write_count[table_id * 256 + entry] != count_before)) begin
+      fail($sformatf("write not raised under hresetn (offset %0d, length %0d) left %h, old %h",
+                     hclk_offset, length, now_value, old_value));
+    end
+    if (!got_abandoned[0] && !got_error[0] && now_value !== new_value) begin
+      fail($sformatf("OKAY write before hresetn (offset %0d) left %h", hclk_offset, now_value));
+    end
+    model[table_id * 256 + entry] = now_value;
+    bus_reset_outcome[raised]++;
+    wait_status(32'h1, 20, "after hresetn during a write");
+  endtask
+
   // watchdog
   initial begin
     #200_000_000;
@@ -1000,6 +1061,8 @@ module ahb_tb;
     for (int index = 0; index < 3; index++) begin
       outcome[index] = 0;
     end
+    bus_reset_outcome[0] = 0;
+    bus_reset_outcome[1] = 0;
     config_beam_var = 16'd0;
     committed_beam_var = 16'd0;
     for (int index = 0; index < 3; index++) begin
@@ -1348,6 +1411,18 @@ module ahb_tb;
       end
     end
     compare_tables("after resets of hclk");
+
+    // hresetn at every hclk cycle of a table write, with junk on HWDATA from the reset on
+    for (int length = 1; length <= 2; length++) begin
+      for (int table_id = 0; table_id < 4; table_id++) begin
+        for (int hclk_offset = 1; hclk_offset <= 13; hclk_offset++) begin
+          write_under_bus_reset(table_id, int'($urandom % 256), hclk_offset, length);
+        end
+      end
+    end
+    compare_tables("after writes under hresetn");
+    $display("writes under hresetn: %0d raised and performed, %0d not raised", bus_reset_outcome[1],
+             bus_reset_outcome[0]);
 
     // both resets at once, overlapping a table write
     for (int step = 0; step < 24; step++) begin

@@ -27,6 +27,7 @@ run() {
   vvp -n "$out/$name" "$@" > "$log" 2>&1
   if [ "$(grep '^AHB UNIT' "$log" | tail -n 1)" = "AHB UNIT PASS" ]; then
     echo "pass  $name $*: $(grep '^transfers' "$log")"
+    echo "      $(grep '^writes under hresetn' "$log")"
   else
     grep -m 10 -e '^FAIL' "$log"
     echo "FAIL  $name $*, see $log"
