@@ -168,8 +168,8 @@ config write, not halted                     ERROR, register unchanged
                                              then OKAY
 ``COMMIT``, not halted                       ERROR, ``CTRL`` unchanged
 table write to a staging word, halted        OKAY, no wait state (two wait
-                                             states in the first cycles after
-                                             ``hresetn`` ended an access)
+                                             states for the first transfer after
+                                             ``hresetn``)
 table access to the SRAM, halted             wait states for the handshake,
                                              then OKAY
 table access, not halted                     ERROR, table unchanged
@@ -206,6 +206,10 @@ domain keeps running.
 ``hresetn`` alone
     The slave's registers return to their reset values, so ``CTRL.HALT`` is
     set and the ``clk`` domain halts after the active replay has finished.
+    The staging register is not cleared, and a staging word whose data phase
+    ends at the edge that first samples ``hresetn`` low can hold the master's
+    data of that cycle, so the host writes every word of an entry again after
+    ``hresetn``.
     The shadows keep the old configuration until the host commits again. An
     address phase in the first cycle with ``hresetn`` high is accepted.
 

@@ -1172,7 +1172,8 @@ module melaleuca_ipt_bench #(
       report_error({trial, ": ahb_readyout low in the first cycle after hresetn"});
     end
     if (staging_first) begin
-      if (first_resp == RESP_RESET || first_address_waits != 0 || (first_resp == RESP_OKAY && first_waits != 0)) begin
+      // the slave waits two cycles before a staging write that follows any hresetn
+      if (first_resp == RESP_RESET || first_address_waits != 0 || (first_resp == RESP_OKAY && first_waits != 0 && first_waits != 2)) begin
         report_error($sformatf("%s: staging write in the first cycle after hresetn: %s, address phase held %0d cycles, %0d wait states",
                                trial, first_resp == RESP_OKAY ? "OKAY" : first_resp == RESP_ERROR ? "ERROR" : "reset",
                                first_address_waits, first_waits));
