@@ -517,3 +517,99 @@ data of a read that was not consumed in a hold register, and the next stage
 takes the hold register in place of the macro output until the pipeline
 moves. The project's own behavioural model of each macro is in ``sim/``,
 because the kit's models are stubs or OR their writes.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.25 wide to 1 tall, sized so that standard cells
+and macros fill 53% of the core at the floorplan. The floorplan script
+derives it from the synthesized netlist after the scan flip-flops replace the
+plain ones. At ``CONE_TRACKS`` = 10 (commit ``ef9fd49``) the cells take
+9,264 um2 and the six macros 7,326 um2, so the core is
+
+.. math::
+
+   A = (9264 + 7326) / 0.53 = 31302\ \mathrm{um^2}, \quad
+   W = \sqrt{1.25 A} = 197.8\ \mathrm{um}, \quad H = W / 1.25 = 158.2\ \mathrm{um},
+
+which the row and site grid rounds to 197.53 x 158.49 um.
+
+The data flow runs west to east. The event buffers stand in the north-west
+and south-west corners with their pin edges facing the band between them,
+where the link pins and the link logic lie. Lane 0 fills the north part and
+lane 1 the south part, from the beamspot tables (x = 58 um) to the
+likelihood tables. The lane 0 likelihood table stands at x = 122 um against
+the top row, and the lane 1 table against the east edge, so the two 84 um
+tables are staggered. The sorter, combiner and result registers take the
+pocket above the lane 1 table, beside the result pins on the east edge.
+
+=================== ========================= =========== =====================
+macro               place                     orientation pin edge faces
+=================== ========================= =========== =====================
+``u_buf_a``         north-west corner         MY          east
+``u_buf_b``         south-west corner         R180        east
+lane 0 beamspot     x = 58, top row           MY          east
+lane 1 beamspot     x = 58, bottom row        R180        east
+lane 0 likelihood   x = 122, top row          R0          west
+lane 1 likelihood   south-east corner         R0          west
+=================== ========================= =========== =====================
+
+North macros are placed at the core top less their height, and every
+macro's y is snapped so that its M4 pins fall on the M4 track grid in its
+orientation. Macros have a 2 um halo, slots narrower than 14 um get a hard
+placement blockage because their rows receive no tap, and every macro pin
+edge keeps a channel of at least 20 um (the narrowest is 24.75 um, at the
+event buffers). Pins: the track link, ``clk`` and ``rst_n`` on the west edge,
+the vertex on the north edge between the lane 0 tables, the results on the
+east edge above the lane 1 likelihood table, AHB, ``hclk`` and ``hresetn`` on
+the south edge between the lane 1 tables, and scan on the south edge beside
+``u_buf_b``.
+
+Signals route on M2 to M7. The standard-cell rails are on M1 and M2, M5
+straps cross each macro to reach its M4 supply pins, and the main grid is M8
+horizontal and M9 vertical, with the supply pins on M9.
+
+Clocking
+--------
+
+``clk`` enters on the west edge and feeds a trunk to the centre of the core.
+Every pipeline register is behind an integrated clock gate
+(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``), one for each group of at
+most 32 flip-flops of one register, so the gates head the branches of the
+tree. The SRAM clock pins hang on the register tree. The enable copies sit
+at the ``trk_valid`` pin, and each drives only its region's clock-gate
+enables and SRAM controls. LVT is the flavour of flip-flops and clock
+buffers, RVT serves paths with slack, and SLVT is held to at most 25% of
+cells.
+
+Every flip-flop is scanned. Synthesis maps to ``DFFHQNx1``, the floorplan
+swaps each for ``SDFHx1``, and sixteen chains are stitched by placement after
+global placement: chains 0 to 14 on ``clk`` and chain 15 on ``hclk``, so no
+chain mixes the clocks. ``SDFH`` has only an inverted output, so the chains
+invert.
+
+Timing budget
+-------------
+
+The period is 943 ps with 30 ps of setup uncertainty, and cells and nets
+carry 5% derates (10% on the SRAMs). The stages that set the period are
+these. Slacks are from placement with repair at SS with ideal clocks (run P4
+of ``runs/runs.rst``, or the unit synthesis records where named), so they are
+estimates before the clock tree.
+
+=============================== ============================================ ==================
+path                            budget                                       slack
+=============================== ============================================ ==================
+``trk_valid`` to its port       943 - 613 input - 30 = 300 ps                +226 ps (run P3)
+register
+enable copy to a clock-gate     one period less the gate's setup             +271 ps (run P3)
+enable
+lane stage 5 (squarer tree)     19 cells, about 740 ps of logic              +50 ps (repair
+                                                                             margin)
+stage after an SRAM read        218 ps clock to output x 1.1, hold mux       +500 ps (lane
+                                                                             synthesis)
+sorter stage (two compare-      20-bit compare and 24-bit select, twice      +141 ps (sorter
+exchange levels)                                                             synthesis)
+result register to ``res_*``    943 - 380 output - 30 = 533 ps               +410 ps (sorter
+                                                                             synthesis)
+=============================== ============================================ ==================
