@@ -26,16 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "melaleuca_ipt_tb",
-    "files": ["tb/melaleuca_ipt_tb.sv"],
+    "files": [
+      "tb/melaleuca_ipt_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +case=workload +idle=16",
@@ -44,7 +66,7 @@
       "+case=saturation",
       "+case=overflow +idle=4",
       "+case=vertex",
-      "+case=vertex +idle=4",
+      "+case=ranges +idle=4",
       "+case=halt",
       "+case=halt +idle=4",
       "+case=reset_clk +idle=burst",
@@ -54,9 +76,26 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/melaleuca_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Fahmy, Computer Arithmetic: The big summation"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fahmy, Computer Arithmetic: The big summation"
+    ]
+  }
 }

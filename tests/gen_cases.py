@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import bisect
+import heapq
 import math
 import os
 import random
@@ -915,8 +917,911 @@ def case_odd13():
     return case
 
 
+# operands over their full ranges: beam variance, thresholds and the (z, zvar) of each event, by group
+RANGE_GROUPS = (
+    (0, (-3500, -9700, -23000), ((1, 0), (-3, 0), (0, 65535), (-1, 1), (-32768, 0))),
+    (65535, (-3700, -11800, -23800), ((32767, 65535), (-32767, 32768), (2, 0))),
+    (0x8001, (-2200, -10100, -22900), ((12345, 0x00FF), (-181, 0x7FFF))),
+)
+RANGE_SECTORS = 30
+RANGE_CANDIDATES = 25
+
+TRACK_FIELDS = {
+    "phi": (0, 65535), "tanl": (-32768, 32767), "d0": (-32768, 32767), "z0": (-32768, 32767),
+    "rinv": (-32768, 32767), "var_d0": (0, 255), "var_phi": (0, 255), "cov_d0phi": (-128, 127),
+    "var_z0": (0, 255), "var_tanl": (0, 255), "cov_z0tanl": (-128, 127),
+}
+QUANTITIES = (("dxy", "|dxy|"), ("dz", "|dz|"), ("l", "|l|"), ("l2", "l*l"), ("var_xy", "var_xy"),
+              ("var_z", "var_z"))
+SIGNIFICANCE = {"dxy": ("g_xy", 2), "var_xy": ("g_xy", -1), "dz": ("g_z", 2), "var_z": ("g_z", -1)}
+EDGES = {g for m in range(1, 8) for g in (8 * m - 1, 8 * m)}
+
+# each adder as two operands, the first shifted left by the given amount
+ADDERS = (("bxy", 33, 16), ("l", 33, 16), ("dxy", 34, 16), ("dz", 50, 28), ("var_xy", 75, 17), ("var_z", 75, 17))
+
+WEIGHTS = {"position": 40, "bin_xy": 20, "bin_z": 20, "class": 20, "J": 10, "special": 12, "field": 8,
+           "sign": 8, "carry": 6, "mantissa": 4, "run": 0, "need": 3, "small": 10, "residual": 10,
+           "flip": 10}
+
+
+def position(value):
+    return value.bit_length() - 1 if value > 0 else None
+
+
+def level_of(value):
+    # lg of a positive value, -1 for zero or a negative variance
+    return model.lg(value) if value > 0 else -1
+
+
+def magnitude_of(values, name):
+    value = values[name]
+    return max(value, 0) if name.startswith("var") else abs(value)
+
+
+def bin_magnitude(g):
+    return 0 if g < 0 else 7 if g > 63 else g >> 3
+
+
+def lg_bounds(level):
+    # smallest and largest x with lg(x) == level
+    exponent, mantissa = divmod(level, 4)
+    if level < 0:
+        return None
+    if exponent == 0:
+        return (1, 1) if mantissa == 0 else None
+    if exponent == 1:
+        return {0: (2, 2), 2: (3, 3)}.get(mantissa)
+    return (4 + mantissa) << (exponent - 2), ((5 + mantissa) << (exponent - 2)) - 1
+
+
+def carry_run(a, b, width):
+    mask = (1 << width) - 1
+    a &= mask
+    b &= mask
+    carries = ((a + b) ^ a ^ b) >> 1
+    run = 0
+    while carries:
+        carries &= carries >> 1
+        run += 1
+    return run
+
+
+def adder_operands(track, values, z, zvar, bvar, beamspot):
+    j0, j1, j2, j3 = model.unpack_beamspot(beamspot)
+    return {
+        "bxy": (j0 << 16, z * j1),
+        "l": (j2 << 16, z * j3),
+        "dxy": (track["d0"] << 16, -values["bxy"]),
+        "dz": ((track["z0"] - z) << 28, -track["tanl"] * values["l"]),
+        "var_xy": ((track["var_d0"] << 28) + (values["cxy"] << 17) + (bvar << 24), values["l2"] * track["var_phi"]),
+        "var_z": ((track["var_z0"] << 28) + (values["cz"] << 17) + (zvar << 24), values["l2"] * track["var_tanl"]),
+    }
+
+
+def reachable_positions():
+    # every value is linear or convex in each input, so its largest magnitude lies at a corner
+    corners = (-32768, 32767)
+    top_path = max(abs((j2 << 16) + z * j3) for j2 in corners for j3 in corners for z in corners)
+    top_dxy = max(abs(((d0 - j0) << 16) - z * j1) for d0 in corners for j0 in corners for j1 in corners
+                  for z in corners)
+    top_dz = 0
+    top_variance = 0
+    for z in corners:
+        for j2 in corners:
+            for j3 in corners:
+                path = (j2 << 16) + z * j3
+                for tanl in corners:
+                    for z0 in corners:
+                        top_dz = max(top_dz, abs(((z0 - z) << 28) - tanl * path))
+                for covariance in (-128, 127):
+                    variance = (255 << 28) + ((covariance * path) << 17) + 255 * path * path + (65535 << 24)
+                    top_variance = max(top_variance, variance)
+    top = {"dxy": top_dxy, "dz": top_dz, "l": top_path, "l2": top_path * top_path, "var_xy": top_variance,
+           "var_z": top_variance}
+    reachable = {name: set(range(position(value) + 1)) for name, value in top.items()}
+
+    # no square lies in [2, 4)
+    reachable["l2"].discard(1)
+    return reachable
+
+
+def carry_fields(path, base):
+    # shifted terms that sum to -2^17 q with q odd, against l * l * f = 2^17 q + r: the variance
+    # is r, below 2^17, and its carry runs from bit 17 to the top
+    if not path & 1:
+        return None
+    inverse = pow(path, -1, 2048)
+    for scale in range(1, 256):
+        q = (path * path * scale) >> 17
+        if not q & 1:
+            continue
+        covariance = (-(q + (base >> 17)) * inverse) % 2048
+        covariance -= 2048 if covariance >= 1024 else 0
+        offset = -(q + (base >> 17) + covariance * path) // 2048
+        if -128 <= covariance <= 127 and 0 <= offset <= 255:
+            fields = (offset, scale, covariance)
+            return fields, level_of((offset << 28) + ((covariance * path) << 17) + scale * path * path + base)
+    return None
+
+
+def wide_value(rng):
+    draw = rng.random()
+    if draw < 0.15:
+        return rng.choice((-32768, 32767, 0, 1, -1))
+    if draw < 0.35:
+        k = rng.randint(1, 15)
+        return clamp16(rng.choice((1 << k, -(1 << k), (1 << k) - 1, -(1 << k) + 1, (1 << k) + 1)))
+    value = int(2 ** rng.uniform(0, 15))
+    return value if rng.random() < 0.5 else -value
+
+
+def format_positions(places):
+    spans = []
+    for place in sorted(places):
+        if spans and spans[-1][1] == place - 1:
+            spans[-1][1] = place
+        else:
+            spans.append([place, place])
+    return ", ".join("%d" % low if low == high else "%d-%d" % (low, high) for low, high in spans)
+
+
+# intermediate values whose every output bit is flipped in turn, with their widths
+FLIPPED = (("bxy", 33), ("l", 33), ("dxy", 34), ("dz", 50), ("cxy", 41), ("cz", 41), ("l2", 66), ("var_xy", 75),
+           ("var_z", 75))
+
+
+def bins_with(track, event, beamspot, changed):
+    # signs and bin magnitudes with one intermediate value replaced
+    j0, j1, j2, j3 = model.unpack_beamspot(beamspot)
+    z = event.z
+    bxy = changed.get("bxy", (j0 << 16) + z * j1)
+    path = changed.get("l", (j2 << 16) + z * j3)
+    dxy = changed.get("dxy", (track["d0"] << 16) - bxy)
+    dz = changed.get("dz", ((track["z0"] - z) << 28) - track["tanl"] * path)
+    cxy = changed.get("cxy", path * track["cov_d0phi"])
+    cz = changed.get("cz", path * track["cov_z0tanl"])
+    square = changed.get("l2", path * path)
+    var_xy = changed.get("var_xy", (track["var_d0"] << 28) + (cxy << 17) + square * track["var_phi"]
+                         + (event.bvar << 24))
+    var_z = changed.get("var_z", (track["var_z0"] << 28) + (cz << 17) + square * track["var_tanl"]
+                        + (event.zvar << 24))
+    g_xy = 2 * model.lg(abs(dxy)) - model.lg(max(var_xy, 0)) + 8
+    g_z = 2 * model.lg(abs(dz)) - model.lg(max(var_z, 0)) - 88
+    return dxy < 0, bin_magnitude(g_xy), dz < 0, bin_magnitude(g_z)
+
+
+def flip_items(lane, track, values, beamspot, event, unseen):
+    # output bits whose flip changes a bin, among those not seen yet
+    items = set()
+    base = (values["dxy"] < 0, values["bin_xy"] & 7, values["dz"] < 0, values["bin_z"] & 7)
+    for name, bit, width in unseen:
+        changed = model.signed(values[name] ^ (1 << bit), width)
+        if bins_with(track, event, beamspot, {name: changed}) != base:
+            items.add(("flip", lane, name, bit))
+    return items
+
+
+def track_items(lane, track, values, beamspot, event):
+    items = set()
+    for name, _ in QUANTITIES:
+        value = magnitude_of(values, name)
+        if value:
+            items.add(("position", lane, name, position(value)))
+
+    # mantissa bits whose flip moves the significance into another bin
+    for name, (significance, factor) in SIGNIFICANCE.items():
+        value = magnitude_of(values, name)
+        place = position(value)
+        g = values[significance]
+        if place is None:
+            continue
+        for bit in (1, 0):
+            below = place - 2 + bit
+            if below < 0:
+                continue
+            set_bit = (value >> below) & 1
+            change = factor * (1 << bit) * (-1 if set_bit else 1)
+            if bin_magnitude(g + change) != bin_magnitude(g):
+                items.add(("mantissa", lane, name, place, bit, set_bit))
+
+    items.add(("bin_xy", lane, values["bin_xy"]))
+    items.add(("bin_z", lane, values["bin_z"]))
+    items.add(("class", lane, values["class"]))
+    for name, (low, high) in TRACK_FIELDS.items():
+        if track[name] in (low, high):
+            items.add(("field", lane, name, track[name]))
+    for index, value in enumerate(model.unpack_beamspot(beamspot)):
+        if value in (-32768, 32767):
+            items.add(("J", lane, index, value))
+
+    # products of both signs
+    _, j1, _, j3 = model.unpack_beamspot(beamspot)
+    for name, product in (("z*J1", event.z * j1), ("z*J3", event.z * j3), ("tanl*l", track["tanl"] * values["l"]),
+                          ("l*cov_d0phi", values["cxy"]), ("l*cov_z0tanl", values["cz"])):
+        if product:
+            items.add(("sign", lane, name, product > 0))
+
+    # zero from nonzero terms, all ones, negative variances, carry runs
+    operands = adder_operands(track, values, event.z, event.zvar, event.bvar, beamspot)
+    for name, (a, b) in operands.items():
+        total = values[name]
+        if total == 0 and (a or b):
+            items.add(("special", lane, name, "zero"))
+        if total == -1 and a and b:
+            items.add(("special", lane, name, "minus one"))
+        if total < 0 and name.startswith("var"):
+            items.add(("special", lane, name, "negative"))
+    for name, width, shift in ADDERS:
+        run = carry_run(*operands[name], width)
+        for share in (2, 3, 4):
+            if 4 * run >= share * (width - shift):
+                items.add(("carry", lane, name, share))
+        items.add(("run", lane, name, run))
+    return items
+
+
+class RangeEvent:
+    def __init__(self, tag, z, zvar, bvar):
+        self.tag = tag
+        self.z = z
+        self.zvar = zvar
+        self.bvar = bvar
+        self.vertex = (z, zvar)
+        self.words = []
+
+
+class RangePlan:
+    def __init__(self, rng, events):
+        self.rng = rng
+        self.events = events
+        self.reachable = reachable_positions()
+        self.covered = [set(), set()]
+        self.missing_places = {(lane, name): set(self.reachable[name]) for lane in (0, 1) for name, _ in QUANTITIES}
+        self.fresh_bins = {(lane, kind): set(range(16)) for lane in (0, 1) for kind in ("bin_xy", "bin_z")}
+        self.unseen = [[(name, bit, width) for name, width in FLIPPED for bit in range(width)] for lane in (0, 1)]
+        self.tables = {}
+        self.levels = {}
+        self.level_sets = {}
+        self.carries = {}
+        self.dxy_levels = {}
+        self.loaded = {}
+        self.used_sectors = [set(), set()]
+        self.likelihood = [{}, {}]
+        self.focus = None
+        self.wanted = (None,)
+
+        # sixteen entries a lane, one for each bin_xy with its own bin_z, so that a single
+        # changed bin always reads an entry that was never loaded
+        self.allowed = []
+        for lane in (0, 1):
+            partners = list(range(16))
+            rng.shuffle(partners)
+            self.allowed.append([(bin_xy << 4) | partners[bin_xy] for bin_xy in range(16)])
+        self.sectors = [self.choose_sectors(lane) for lane in (0, 1)]
+        self.needs = [[self.sector_needs(lane, event) for event in events] for lane in (0, 1)]
+        self.chances = {}
+        for lane in (0, 1):
+            for number, needs in enumerate(self.needs[lane]):
+                for need in needs:
+                    self.chances.setdefault((lane, need), []).append(number)
+
+    # beamspot entries
+
+    def sector_items(self, lane, entry):
+        j0, j1, j2, j3 = entry
+        items = set()
+        for index, value in enumerate(entry):
+            if value in (-32768, 32767):
+                items.add(("J", lane, index, value))
+        for number, event in enumerate(self.events):
+            z = event.z
+            bxy = (j0 << 16) + z * j1
+            path = (j2 << 16) + z * j3
+            if path:
+                items.add(("position", lane, "l", position(abs(path))))
+                items.add(("position", lane, "l2", position(path * path)))
+                items.add(("need", lane, number, position(path * path) // 4))
+                for base, name in ((event.bvar, "var_xy"), (event.zvar, "var_z")):
+                    if base == 0 and path * path < 1 << 24:
+                        items.add(("small", lane, name, position(path * path)))
+            elif j2 or z * j3:
+                items.add(("special", lane, "l", "zero"))
+            if bxy == 0 and j0:
+                items.add(("special", lane, "bxy", "zero"))
+            if bxy == -1 and j0:
+                items.add(("special", lane, "bxy", "minus one"))
+            if path == -1 and j2:
+                items.add(("special", lane, "l", "minus one"))
+            for name, product in (("z*J1", z * j1), ("z*J3", z * j3)):
+                if product:
+                    items.add(("sign", lane, name, product > 0))
+            near = round(bxy / 65536)
+            residual = (near << 16) - bxy
+            if -32768 <= near <= 32767 and residual:
+                items.add(("residual", lane, position(abs(residual))))
+                if residual == -1 and near:
+                    items.add(("special", lane, "dxy", "minus one"))
+                if event.bvar == 0 and path and position(path * path) <= 2 * position(abs(residual)) + 4:
+                    items.add(("residual", lane, "small variance", position(abs(residual))))
+            for name, a, b in (("bxy", j0 << 16, z * j1), ("l", j2 << 16, z * j3)):
+                run = carry_run(a, b, 33)
+                for share in (2, 3, 4):
+                    if 4 * run >= share * 17:
+                        items.add(("carry", lane, name, share))
+        return items
+
+    def constructed_entries(self):
+        # terms that cancel to 0 and to -1 with each vertex
+        rng = self.rng
+        entries = []
+        for event in self.events:
+            z = event.z
+            if not z:
+                continue
+            for wanted in (0, -1):
+                for _ in range(400):
+                    high = wide_value(rng)
+                    if not high or (wanted - (high << 16)) % z:
+                        continue
+                    low = (wanted - (high << 16)) // z
+                    if -32768 <= low <= 32767:
+                        entries.append((high, low, wide_value(rng), wide_value(rng)))
+                        entries.append((wide_value(rng), wide_value(rng), high, low))
+                        break
+        return entries
+
+    def choose_sectors(self, lane):
+        rng = self.rng
+        pool = self.constructed_entries()
+        for _ in range(2500):
+            j2 = 0 if rng.random() < 0.35 else wide_value(rng)
+            pool.append((wide_value(rng), wide_value(rng), j2, wide_value(rng)))
+        items = [self.sector_items(lane, entry) for entry in pool]
+
+        # greedy cover; a score only falls as the cover grows, so stale scores are checked lazily
+        covered = set()
+        chosen = []
+        heap = [(-sum(WEIGHTS[item[0]] for item in found), index) for index, found in enumerate(items)]
+        heapq.heapify(heap)
+        while len(chosen) < RANGE_SECTORS:
+            _, index = heapq.heappop(heap)
+            score = sum(WEIGHTS[item[0]] for item in items[index] - covered)
+            if heap and score < -heap[0][0]:
+                heapq.heappush(heap, (-score, index))
+                continue
+            chosen.append(pool[index])
+            covered |= items[index]
+        numbers = [0, 255] + rng.sample(range(1, 255), RANGE_SECTORS - 2)
+        return dict(zip(numbers, chosen))
+
+    def sector_needs(self, lane, event):
+        # sectors that can give each position with this vertex
+        needs = {}
+        for sector, (j0, j1, j2, j3) in self.sectors[lane].items():
+            bxy = (j0 << 16) + event.z * j1
+            path = (j2 << 16) + event.z * j3
+            places = set()
+            if path:
+                square = position(path * path)
+                places |= {("l", position(abs(path))), ("l2", square)}
+                places |= {("dz", place) for place in range(position(abs(path)), 47)}
+                for name, base in (("var_xy", event.bvar << 24), ("var_z", event.zvar << 24)):
+                    floor = position(base) or 0
+                    places |= {(name, place) for place in range(square, square + 9) if place >= floor}
+                    places |= {(name, place) for place in range(position(abs(path)) + 17, position(abs(path)) + 25)}
+                zeros = (path & -path).bit_length() - 1
+                if zeros >= 13:
+                    places.add(("dz", "zero"))
+            near = round(bxy / 65536)
+            for d0 in (near - 1, near, near + 1):
+                dxy = (d0 << 16) - bxy
+                if -32768 <= d0 <= 32767 and dxy:
+                    places.add(("dxy", position(abs(dxy))))
+                if -32768 <= d0 <= 32767 and bxy and d0 and dxy in (0, -1):
+                    places.add(("dxy", "zero" if dxy == 0 else "minus one"))
+            for name, total, high, low in (("bxy", bxy, j0, event.z * j1), ("l", path, j2, event.z * j3)):
+                if total in (0, -1) and high and low:
+                    places.add((name, "zero" if total == 0 else "minus one"))
+            for place in places:
+                needs.setdefault(place, []).append(sector)
+        return needs
+
+    def remaining(self, lane, need, event_index):
+        # events from this one on that can give the position
+        numbers = self.chances.get((lane, need), ())
+        return len(numbers) - bisect.bisect_left(numbers, event_index)
+
+    def needed(self, lane, need):
+        if isinstance(need[1], str):
+            return ("special", lane) + need not in self.covered[lane]
+        return need[1] in self.missing_places[(lane, need[0])]
+
+    def pick_sector(self, lane, event_index):
+        rng = self.rng
+        self.focus = None
+        if rng.random() < 0.6:
+            needs = self.needs[lane][event_index]
+            if self.wanted[0] != (lane, event_index):
+                missing = sorted((need for need in needs if self.needed(lane, need)), key=str)
+
+                # needs that few of the remaining events can meet come first
+                weights = [1 / self.remaining(lane, need, event_index) for need in missing]
+                self.wanted = ((lane, event_index), missing, weights)
+            _, missing, weights = self.wanted
+            if missing:
+                self.focus = rng.choices(missing, weights)[0]
+                return rng.choice(needs[self.focus])
+        return rng.choice(sorted(self.sectors[lane]))
+
+    # variance fields
+
+    def variance_table(self, path, base):
+        # lg levels that var_d0 (or var_z0), the covariance and var_phi (or var_tanl) can give
+        key = (path, base)
+        if key in self.tables:
+            return self.tables[key]
+        square = path * path
+        triples = [(0, scale, 0) for scale in range(256)]
+        triples += [(0, 0, covariance) for covariance in range(-128, 128)]
+        triples += [(offset, 0, 0) for offset in range(256)]
+        for scale in (1, 3, 15, 255):
+            for covariance in range(-128, 128, 16):
+                for offset in (0, 255):
+                    triples.append((offset, scale, covariance))
+        for offset in range(0, 256, 17):
+            for covariance in range(-128, 128, 17):
+                triples.append((offset, 0, covariance))
+        table = {}
+        for offset, scale, covariance in triples:
+            value = (offset << 28) + ((covariance * path) << 17) + scale * square + base
+            entries = table.setdefault(level_of(value), [])
+            if len(entries) < 6 or (value < 0 and not any(other < 0 for _, other in entries)):
+                entries.append(((offset, scale, covariance), value))
+        self.tables[key] = table
+        self.carries[key] = carry_fields(path, base)
+        self.levels[key] = sorted(table)
+        self.level_sets[key] = set(table)
+        return table
+
+    def solve_variance(self, path, base, low, high):
+        # offset << 28 + (covariance * l) << 17 + scale * l * l + base in [low, high], the
+        # three fields set in a random order, each within what the others can still reach
+        rng = self.rng
+        knobs = {"offset": (1 << 28, 0, 255), "covariance": (path << 17, -128, 127), "scale": (path * path, 0, 255)}
+        for _ in range(4):
+            order = rng.sample(sorted(knobs), 3)
+            low_left = low - base
+            high_left = high - base
+            chosen = {}
+            for index, name in enumerate(order):
+                step, first, last = knobs[name]
+                rest = [knobs[other] for other in order[index + 1:]]
+                least = sum(min(s * a, s * b) for s, a, b in rest)
+                most = sum(max(s * a, s * b) for s, a, b in rest)
+                if step == 0:
+                    if not low_left - most <= 0 <= high_left - least:
+                        break
+                    chosen[name] = rng.randint(first, last)
+                    continue
+                if step > 0:
+                    bottom, top = low_left - most, high_left - least
+                else:
+                    bottom, top = least - high_left, most - low_left
+                size = abs(step)
+                smallest = max(first, -((-bottom) // size))
+                largest = min(last, top // size)
+                if smallest > largest:
+                    break
+                chosen[name] = rng.choice((smallest, largest, rng.randint(smallest, largest)))
+                low_left -= chosen[name] * step
+                high_left -= chosen[name] * step
+            else:
+                return chosen["offset"], chosen["scale"], chosen["covariance"]
+        return None
+
+    def variance_fields(self, path, base, level, table):
+        rng = self.rng
+        if level < 0 or rng.random() < 0.3:
+            entries = table.get(level, [])
+            negative = [entry for entry in entries if entry[1] < 0]
+            if negative and rng.random() < 0.5:
+                return rng.choice(negative)[0]
+            return rng.choice(entries)[0] if entries else None
+        fields = self.solve_variance(path, base, *lg_bounds(level))
+        if fields is None and level in table:
+            fields = rng.choice(table[level])[0]
+        return fields
+
+    def variance(self, path, base, fields):
+        offset, scale, covariance = fields
+        return (offset << 28) + ((covariance * path) << 17) + scale * path * path + base
+
+    # levels of the impact parameter and of its variance
+
+    def cover(self, lane, items):
+        self.wanted = (None,)
+        self.covered[lane] |= items
+        self.unseen[lane] = [(name, bit, width) for name, bit, width in self.unseen[lane]
+                             if ("flip", lane, name, bit) not in items]
+        for item in items:
+            if item[0] == "position":
+                self.missing_places[(lane, item[2])].discard(item[3])
+            elif item[0] in ("bin_xy", "bin_z"):
+                self.fresh_bins[(lane, item[0])].discard(item[2])
+
+    def missing_levels(self, lane, name, levels):
+        places = self.missing_places[(lane, name)]
+        if self.focus and self.focus[0] == name:
+            if isinstance(self.focus[1], str):
+                level = -1 if self.focus[1] == "zero" else 0
+                return [level] if level in levels else []
+            places = {self.focus[1]}
+        return [level for place in places for level in range(4 * place, 4 * place + 4) if level in levels]
+
+    def some_levels(self, lane, name, ordered, levels):
+        # every level at a missing position, and a sample of the others
+        step = len(ordered) // 24 + 1
+        return self.missing_levels(lane, name, levels) + ordered[self.rng.randrange(step)::step]
+
+    def pick_level(self, lane, name, ordered, levels):
+        rng = self.rng
+        missing = self.missing_levels(lane, name, levels)
+        if missing and rng.random() < 0.8:
+            return rng.choice(missing)
+        return rng.choice(ordered) if ordered else None
+
+    def choose(self, lane, options, names, kind):
+        # options (g, ip level, variance level, bin sign), weighted towards new positions, bins and edges
+        missing_ip = self.missing_places[(lane, names[0])]
+        missing_variance = self.missing_places[(lane, names[1])]
+        fresh = self.fresh_bins[(lane, kind)]
+        weights = []
+        for g, level, variance, sign in options:
+            weight = 1
+            if level >= 0 and level >> 2 in missing_ip:
+                weight += 4
+            if variance >= 0 and variance >> 2 in missing_variance:
+                weight += 4
+            if (sign << 3) | bin_magnitude(g) in fresh:
+                weight += 6
+            if g in EDGES:
+                weight += 3
+            weights.append(weight)
+        return self.rng.choices(options, weights)[0] if options else None
+
+    # transverse part: d0 and the variance fields, which give bin_xy
+
+    def transverse_levels(self, bxy, sign_phi):
+        # levels of |dxy| with their d0 and bin sign: d0 near bxy, both d0 limits, dense above 2^18
+        key = (bxy, sign_phi)
+        if key in self.dxy_levels:
+            return self.dxy_levels[key]
+        near = round(bxy / 65536)
+        exact = {}
+        for d0 in list(range(near - 3, near + 4)) + [-32768, 32767]:
+            if -32768 <= d0 <= 32767:
+                dxy = (d0 << 16) - bxy
+                exact.setdefault((level_of(abs(dxy)), (1 if dxy < 0 else 0) ^ sign_phi), []).append(d0)
+        dense = {}
+        for negative, extreme in ((0, (32767 << 16) - bxy), (1, bxy + (32768 << 16))):
+            if extreme >= 1 << 18:
+                for level in range(72, model.lg(extreme) + 1):
+                    dense[(level, negative ^ sign_phi)] = negative
+        levels = set(exact) | set(dense)
+        ordered = sorted({level for level, _ in levels})
+        self.dxy_levels[key] = (exact, dense, levels, ordered, set(ordered))
+        return self.dxy_levels[key]
+
+    def transverse(self, lane, bxy, path, base, sign_phi, wanted_bin):
+        rng = self.rng
+        table = self.variance_table(path, base)
+        ordered = self.levels[(path, base)]
+        variances = self.level_sets[(path, base)]
+        exact, dense, levels, dxy_levels, dxy_set = self.transverse_levels(bxy, sign_phi)
+        forced = None
+        if rng.random() < 0.5:
+            level = self.pick_level(lane, "dxy", dxy_levels, dxy_set)
+            signs = [sign for found, sign in levels if found == level]
+            options = [(2 * max(level, 0) + 8 - max(variance, 0), level, variance, sign)
+                       for variance in self.some_levels(lane, "var_xy", ordered, variances) for sign in signs]
+        else:
+            carry = self.carries[(path, base)]
+            if carry and ("carry", lane, "var_xy", 4) not in self.covered[lane] and rng.random() < 0.3:
+                forced, variance = carry
+            else:
+                variance = self.pick_level(lane, "var_xy", ordered, variances)
+            chosen = set(self.some_levels(lane, "dxy", dxy_levels, dxy_set))
+            options = [(2 * max(level, 0) + 8 - max(variance, 0), level, variance, sign)
+                       for level, sign in levels if level in chosen]
+        if wanted_bin is not None:
+            options = [option for option in options if (option[3] << 3) | bin_magnitude(option[0]) == wanted_bin]
+        chosen = self.choose(lane, [option for option in options if -80 <= option[0] <= 130], ("dxy", "var_xy"),
+                             "bin_xy")
+        if chosen is None:
+            return None
+        _, level, variance, sign = chosen
+        fields = forced or self.variance_fields(path, base, variance, table)
+        if fields is None:
+            return None
+        if (level, sign) in exact and (rng.random() < 0.8 or (level, sign) not in dense):
+            return rng.choice(exact[(level, sign)]), fields
+        target = rng.randint(*lg_bounds(level))
+        negative = dense[(level, sign)]
+        return clamp16(round(((-target if negative else target) + bxy) / 65536)), fields
+
+    # longitudinal part: tanl, z0 and the variance fields, aimed at the partner bin_z
+
+    def longitudinal(self, lane, bin_z, z, path, base, axis_tanl, tanl):
+        rng = self.rng
+        table = self.variance_table(path, base)
+        magnitude = bin_z & 7
+        window = (-1000 if magnitude == 0 else 8 * magnitude, 1000 if magnitude == 7 else 8 * magnitude + 7)
+        wanted = bin_z >> 3
+
+        # levels of |dz| with z0 and tanl: k near tanl * l, both z0 limits, dense above 2^30
+        product = tanl * path
+        low_k = -32768 - z
+        high_k = 32767 - z
+        sign_tanl = 1 if tanl < axis_tanl else 0
+        exact = {}
+        near = round(product / (1 << 28))
+        for k in list(range(near - 3, near + 4)) + [low_k, high_k]:
+            if low_k <= k <= high_k:
+                dz = (k << 28) - product
+                if (1 if dz < 0 else 0) ^ sign_tanl == wanted:
+                    exact.setdefault(level_of(abs(dz)), []).append((z + k, tanl))
+        negative = wanted ^ sign_tanl
+        extreme = (high_k << 28) - product if not negative else product - (low_k << 28)
+        dense = set(range(120, model.lg(extreme) + 1)) if extreme >= 1 << 30 else set()
+
+        # small |dz| from z0 = z and a tanl of its own, and dz = 0 from nonzero terms
+        if path:
+            choices = [int(2 ** rng.uniform(0, 15)) for _ in range(4)]
+            for place in sorted(self.missing_places[(lane, "dz")])[:3]:
+                choices.append(rng.randint(1 << place, (2 << place) - 1) // abs(path))
+            zeros = (path & -path).bit_length() - 1
+            if zeros >= 13:
+                step = 1 << max(0, 28 - zeros)
+                choices.append(step * rng.randint(1, max(1, 32768 // step)))
+            for choice in choices:
+                for candidate in (clamp16(choice), clamp16(-choice)):
+                    k = (candidate * path) >> 28 if (candidate * path) % (1 << 28) == 0 else 0
+                    dz = (k << 28) - candidate * path
+                    if low_k <= k <= high_k and (1 if dz < 0 else 0) ^ (1 if candidate < axis_tanl else 0) == wanted:
+                        exact.setdefault(level_of(abs(dz)), []).append((z + k, candidate))
+        level_set = set(exact) | dense
+        levels = sorted(level_set)
+        if not levels:
+            return None
+
+        ordered = self.levels[(path, base)]
+        variances = self.level_sets[(path, base)]
+        forced = None
+        if rng.random() < 0.5:
+            level = self.pick_level(lane, "dz", levels, level_set)
+            options = [(2 * max(level, 0) - 88 - max(variance, 0), level, variance, wanted)
+                       for variance in self.some_levels(lane, "var_z", ordered, variances)]
+        else:
+            carry = self.carries[(path, base)]
+            if carry and ("carry", lane, "var_z", 4) not in self.covered[lane] and rng.random() < 0.3:
+                forced, variance = carry
+            else:
+                variance = self.pick_level(lane, "var_z", ordered, variances)
+            options = [(2 * max(level, 0) - 88 - max(variance, 0), level, variance, wanted)
+                       for level in self.some_levels(lane, "dz", levels, level_set)]
+        options = [option for option in options if window[0] <= option[0] <= window[1]]
+        chosen = self.choose(lane, options, ("dz", "var_z"), "bin_z")
+        if chosen is None:
+            return None
+        _, level, variance, _ = chosen
+        fields = forced or self.variance_fields(path, base, variance, table)
+        if fields is None:
+            return None
+        if level in exact and (rng.random() < 0.8 or level not in dense):
+            z0, tanl = rng.choice(exact[level])
+            return z0, tanl, fields
+        target = rng.randint(*lg_bounds(level))
+        z0 = clamp16(z + round(((-target if negative else target) + product) / (1 << 28)))
+        return z0, tanl, fields
+
+    # one track
+
+    def candidate(self, lane, event_index, axis):
+        rng = self.rng
+        event = self.events[event_index]
+        z = event.z
+        axis_phi, axis_tanl = axis
+        sector = self.pick_sector(lane, event_index)
+        j0, j1, j2, j3 = self.sectors[lane][sector]
+        bxy = (j0 << 16) + z * j1
+        path = (j2 << 16) + z * j3
+        phi = sector * 256 + rng.choice((0, 255, rng.randint(0, 255), rng.randint(0, 255)))
+        sign_phi = ((phi - axis_phi) & 0xFFFF) >> 15
+
+        # class
+        classes = [k for k in range(8) if ("class", lane, k) not in self.covered[lane]]
+        track_class = rng.choice(classes) if classes and rng.random() < 0.5 else rng.randrange(8)
+        band = track_class >> 1
+        if rng.random() < 0.1:
+            rinv = rng.choice((-32768, 32767)) if band == 3 else rng.choice((band * 4096, band * 4096 + 4095))
+        else:
+            rinv = rng.randint(band * 4096, 32767 if band == 3 else band * 4096 + 4095)
+        if rng.random() < 0.5 and rinv != -32768:
+            rinv = -rinv
+        if track_class & 1:
+            tanl = rng.choice((-32768, 32767, 4096, -4096)) if rng.random() < 0.1 else int(2 ** rng.uniform(12, 15))
+        else:
+            tanl = rng.choice((0, 4095, -4095, 1, -1)) if rng.random() < 0.15 else int(2 ** rng.uniform(0, 12))
+        if rng.random() < 0.5 and tanl not in (-32768, 32767):
+            tanl = -tanl
+        tanl = clamp16(tanl)
+
+        wanted_bin = rng.randrange(16) if rng.random() < 0.3 else None
+        bvar = event.bvar
+        result = self.transverse(lane, bxy, path, bvar << 24, sign_phi, wanted_bin)
+        if result is None:
+            return None
+        d0, (var_d0, var_phi, cov_d0phi) = result
+        dxy = (d0 << 16) - bxy
+        variance = self.variance(path, bvar << 24, (var_d0, var_phi, cov_d0phi))
+        g = 2 * model.lg(abs(dxy)) - model.lg(max(variance, 0)) + 8
+        bin_xy = (((1 if dxy < 0 else 0) ^ sign_phi) << 3) | bin_magnitude(g)
+        address = [entry for entry in self.allowed[lane] if entry >> 4 == bin_xy][0]
+
+        result = self.longitudinal(lane, address & 15, z, path, event.zvar << 24, axis_tanl, tanl)
+        if result is None:
+            return None
+        z0, tanl, (var_z0, var_tanl, cov_z0tanl) = result
+        fields = dict(phi=phi, tanl=tanl, d0=d0, z0=z0, rinv=rinv, var_d0=var_d0, var_phi=var_phi,
+                      cov_d0phi=cov_d0phi, var_z0=var_z0, var_tanl=var_tanl, cov_z0tanl=cov_z0tanl)
+        track = model.unpack_track(model.pack_track(**fields))
+        beamspot = model.pack_beamspot(j0, j1, j2, j3)
+        values = model.lane_values(track, axis_phi, axis_tanl, z, event.zvar, bvar, beamspot)
+        if values["address"] != address:
+            return None
+        return track, values, beamspot
+
+    def weight(self, item, event_index):
+        # a position that few of the remaining events can give counts more
+        if item[0] != "position":
+            return WEIGHTS[item[0]]
+        return WEIGHTS["position"] * (1 + 4 / max(1, self.remaining(item[1], item[2:], event_index)))
+
+    def track(self, lane, event_index, axis):
+        best = None
+        for attempt in range(50 * RANGE_CANDIDATES):
+            if attempt >= RANGE_CANDIDATES and best is not None:
+                break
+            found = self.candidate(lane, event_index, axis)
+            if found is None:
+                continue
+            items = track_items(lane, *found, self.events[event_index])
+            items |= flip_items(lane, *found, self.events[event_index], self.unseen[lane])
+            score = sum(self.weight(item, event_index) for item in items - self.covered[lane])
+            if best is None or score > best[0]:
+                best = (score, found, items)
+        if best is None:
+            raise RuntimeError("no track found for lane %d" % lane)
+        _, (track, _, _), items = best
+        self.cover(lane, items)
+        self.used_sectors[lane].add(track["phi"] >> 8)
+        return model.pack_track(**track)
+
+    # tables
+
+    def fill_likelihood(self):
+        # distinct negative values, so that an entry that was never loaded (zero) moves its track to the top
+        values = self.rng.sample(range(-5000, -1), 2 * 16 * 8)
+        for lane in (0, 1):
+            for address in self.allowed[lane]:
+                self.likelihood[lane][address] = [values.pop() for _ in range(8)]
+
+    def table_writes(self):
+        if not self.likelihood[0]:
+            self.fill_likelihood()
+        writes = []
+        for lane in (0, 1):
+            for sector in sorted(self.used_sectors[lane]):
+                entry = model.pack_beamspot(*self.sectors[lane][sector])
+                if self.loaded.get(("bs", lane, sector)) != entry:
+                    self.loaded[("bs", lane, sector)] = entry
+                    address = 0x1000 + 0x800 * lane + 8 * sector
+                    writes += [(address + 4 * i, model.field(entry, 32 * i, 32)) for i in range(2)]
+            for index in sorted(self.likelihood[lane]):
+                entry = model.pack_likelihood(self.likelihood[lane][index])
+                if self.loaded.get(("lr", lane, index)) != entry:
+                    self.loaded[("lr", lane, index)] = entry
+                    address = 0x2000 + 0x1000 * lane + 16 * index
+                    writes += [(address + 4 * i, model.field(entry, 32 * i, 32)) for i in range(4)]
+        return writes
+
+    # coverage, printed by the generator
+
+    def summary(self):
+        lines = ["ranges leading ones    lane 0  lane 1  reachable"]
+        for name, label in QUANTITIES:
+            counts = []
+            missing = []
+            for lane in (0, 1):
+                left = self.missing_places[(lane, name)]
+                counts.append(len(self.reachable[name]) - len(left))
+                if left:
+                    missing.append("    lane %d misses %s" % (lane, format_positions(left)))
+            lines.append("  %-20s %6d  %6d  %s" % (label, counts[0], counts[1], format_positions(self.reachable[name])))
+            lines += missing
+        counts = [[item for item in self.covered[lane] if item[0] == "mantissa"] for lane in (0, 1)]
+        lines.append("  %-20s %6d  %6d" % ("mantissa flips", len(counts[0]), len(counts[1])))
+        for name, width in FLIPPED:
+            counts = [len([item for item in self.covered[lane] if item[:3] == ("flip", lane, name)]) for lane in (0, 1)]
+            lines.append("  %-20s %6d  %6d  of %d" % ("flipped bits " + name, counts[0], counts[1], width))
+        for kind, label, total in (("bin_xy", "bin_xy values", 16), ("bin_z", "bin_z values", 16),
+                                   ("class", "classes", 8), ("field", "field limits", 2 * len(TRACK_FIELDS)),
+                                   ("J", "J0-J3 limits", 8), ("sign", "product signs", 10)):
+            counts = [len([item for item in self.covered[lane] if item[0] == kind]) for lane in (0, 1)]
+            lines.append("  %-20s %6d  %6d  of %d" % (label, counts[0], counts[1], total))
+        for name, width, shift in ADDERS:
+            runs = [max(item[3] for item in self.covered[lane] if item[:3] == ("run", lane, name)) for lane in (0, 1)]
+            lines.append("  %-20s %6d  %6d  of %d" % ("carry run " + name, runs[0], runs[1], width - shift))
+        specials = sorted({item[2:] for lane in (0, 1) for item in self.covered[lane] if item[0] == "special"})
+        for special in specials:
+            lanes = [("special", lane) + special in self.covered[lane] for lane in (0, 1)]
+            lines.append("  %-20s %6s  %6s" % (" ".join(special), *("yes" if seen else "no" for seen in lanes)))
+        return lines
+
+
+def ranges_event(case, event_index):
+    plan = case.plan
+    event = plan.events[event_index]
+    rng = case.rng
+    words = []
+    for cone in range(8):
+        axis_phi = rng.choice((0, 65535, rng.getrandbits(16), rng.getrandbits(16)))
+        axis_tanl = rng.choice((-32768, 32767, 0, rng.randint(-32768, 32767), rng.randint(-32768, 32767)))
+        words.append((1, 0, model.pack_header(axis_phi, axis_tanl, event.tag, cone, 1 if cone == 0 else 0)))
+        for slot in range(case.cone_tracks):
+            words.append((0, 0, plan.track(slot % 2, event_index, (axis_phi, axis_tanl))))
+    header, _, data = words[-1]
+    words[-1] = (header, 1, data)
+    event.words = words
+
+
+def case_ranges():
+    case = Case("ranges", 1010, RANGE_GROUPS[0][0])
+    events = []
+    for bvar, _, vertices in RANGE_GROUPS:
+        for z, zvar in vertices:
+            events.append(RangeEvent(0xD0 + len(events), z, zvar, bvar))
+    case.plan = RangePlan(case.rng, events)
+    for index in range(len(events)):
+        ranges_event(case, index)
+    case.setup(RANGE_GROUPS[0][1])
+
+    # one group of events for each beam variance
+    first = 0
+    for number, (bvar, thresholds, vertices) in enumerate(RANGE_GROUPS):
+        if number:
+            case.halt_and_drain()
+            case.configure(bvar, thresholds)
+            case.write(CTRL, 2)
+        group = events[first:first + len(vertices)]
+        first += len(vertices)
+        case.send(group[0].words)
+        for previous, current in zip(group, group[1:]):
+            delay = case.rng.randint(1, 6)
+            case.send(current.words[:delay])
+            case.accept(previous)
+            case.send(current.words[delay:])
+        case.filler(case.rng.randint(1, 6))
+        case.accept(group[-1])
+        case.drain()
+    case.read_counters()
+    for line in case.plan.summary():
+        print(line)
+    return case
+
+
 CASES = (case_workload, case_cones, case_saturation, case_overflow, case_vertex, case_halt,
-         case_reset_clk, case_reset_ahb, case_odd13)
+         case_reset_clk, case_reset_ahb, case_odd13, case_ranges)
 
 
 def main():

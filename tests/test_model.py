@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import itertools
 import os
 import sys
 
@@ -592,7 +593,7 @@ def mutant_caught(name, cone_tracks, mutant, window, wanted):
 
 def cases():
     names = sorted(name for name in os.listdir(CASES_DIR) if os.path.isfile(os.path.join(CASES_DIR, name, "stim.txt")))
-    check("case folders", len(names) >= 9, True)
+    check("case folders", len(names) >= 10 and "ranges" in names, True)
     found = {}
     for name in names:
         with open(os.path.join(CASES_DIR, name, "stim.txt")) as stim:
@@ -656,9 +657,93 @@ def cases():
     check("sequences named in the README", sorted(name for name in wanted if "``%s``" % name not in text), [])
 
 
+# the ranges case: leading ones over the whole width of every lane value, in both lanes
+
+class Recorder(model.Block):
+    def __init__(self, cone_tracks):
+        super().__init__(cone_tracks)
+        self.replayed = []
+
+    def track_key(self, word, lane, axis_phi, axis_tanl, z, zvar):
+        track = model.unpack_track(word)
+        beamspot = self.tables[("bs", lane)].get(track["phi"] >> 8)
+        if beamspot is not None:
+            values = model.lane_values(track, axis_phi, axis_tanl, z, zvar, self.shadow_beam_var, beamspot)
+            self.replayed.append((lane, track, values, model.unpack_beamspot(beamspot), z, zvar,
+                                  self.shadow_beam_var))
+        return super().track_key(word, lane, axis_phi, axis_tanl, z, zvar)
+
+
+def largest_values():
+    # each value is linear or convex in every input, so its largest magnitude lies at a corner;
+    # the variance fields and beam variances are taken at their top, where the variances are largest
+    top = {}
+    corners = (-32768, 32767)
+    for z, j0, j1, j2, j3, d0, z0, tanl, covariance in itertools.product(corners, repeat=9):
+        covariance = -128 if covariance < 0 else 127
+        track = model.unpack_track(model.pack_track(0, tanl, d0, z0, 0, 255, 255, covariance, 255, 255, covariance))
+        values = model.lane_values(track, 0, 0, z, 65535, 65535, model.pack_beamspot(j0, j1, j2, j3))
+        for name in ("dxy", "dz", "l", "l2", "var_xy", "var_z"):
+            top[name] = max(top.get(name, 0), abs(values[name]))
+    return top
+
+
+def ranges():
+    block = Recorder(10)
+    try:
+        run_case("ranges", block)
+    except (model.ModelError, OSError) as error:
+        check("ranges runs", str(error), None)
+        return
+    reachable = {name: set(range(value.bit_length())) for name, value in largest_values().items()}
+
+    # no square lies in [2, 4)
+    reachable["l2"].discard(1)
+    if BAD:
+        reachable["dz"].add(47)
+
+    for lane in (0, 1):
+        replayed = [entry for entry in block.replayed if entry[0] == lane]
+        for name in ("dxy", "dz", "l", "l2", "var_xy", "var_z"):
+            reached = {max(values[name], 0).bit_length() - 1 if name.startswith("var")
+                       else abs(values[name]).bit_length() - 1 for _, _, values, _, _, _, _ in replayed}
+            check("ranges %s leading ones missing in lane %d" % (name, lane), sorted(reachable[name] - reached), [])
+        for kind, count in (("bin_xy", 16), ("bin_z", 16), ("class", 8)):
+            check("ranges %s in lane %d" % (kind, lane), {values[kind] for _, _, values, _, _, _, _ in replayed},
+                  set(range(count)))
+        for index in range(4):
+            check("ranges J%d limits in lane %d" % (index, lane),
+                  {entry[index] for _, _, _, entry, _, _, _ in replayed} >= {-32768, 32767}, True)
+        limits = {"tanl": (-32768, 32767), "d0": (-32768, 32767), "z0": (-32768, 32767), "rinv": (-32768, 32767),
+                  "phi": (0, 65535), "var_d0": (0, 255), "var_phi": (0, 255), "cov_d0phi": (-128, 127),
+                  "var_z0": (0, 255), "var_tanl": (0, 255), "cov_z0tanl": (-128, 127)}
+        for name, ends in limits.items():
+            check("ranges %s limits in lane %d" % (name, lane),
+                  {track[name] for _, track, _, _, _, _, _ in replayed} >= set(ends), True)
+        zeros = set()
+        signs = set()
+        for _, track, values, entry, z, _, _ in replayed:
+            if values["dxy"] == 0 and values["bxy"]:
+                zeros.add("dxy")
+            if values["dz"] == 0 and track["tanl"] * values["l"]:
+                zeros.add("dz")
+            for name in ("var_xy", "var_z"):
+                if values[name] < 0:
+                    zeros.add("negative " + name)
+            products = (z * entry[1], z * entry[3], track["tanl"] * values["l"], values["cxy"], values["cz"])
+            signs |= {(number, product > 0) for number, product in enumerate(products) if product}
+        check("ranges zero impact parameters and negative variances in lane %d" % lane, sorted(zeros),
+              ["dxy", "dz", "negative var_xy", "negative var_z"])
+        check("ranges products of both signs in lane %d" % lane, len(signs), 10)
+    vertices = {(z, zvar, bvar) for _, _, _, _, z, zvar, bvar in block.replayed}
+    check("ranges vertex z limits", {z for z, _, _ in vertices} >= {-32768, 32767}, True)
+    check("ranges vertex zvar limits", {zvar for _, zvar, _ in vertices} >= {0, 65535}, True)
+    check("ranges beam variance limits", {bvar for _, _, bvar in vertices} >= {0, 65535}, True)
+
+
 def main():
     for test in (hand_track, small_values, combiner, tie_order, network, latency, tag_rule, several_lost,
-                 release_point, bad_stimulus, cases):
+                 release_point, bad_stimulus, cases, ranges):
         test()
     if failures:
         print("test_model: %d failed" % len(failures))
