@@ -55,6 +55,8 @@ DR-14 minor     Saturating at each step made a threshold     Each prefix sum exa
 Second round
 ------------
 
+The protocol models in ``formal/`` found one more fault, listed as R2-7.
+
 ===== ========= ============================================ ============================================ ===============================
 item  severity  failing case                                 fix                                          test or run
 ===== ========= ============================================ ============================================ ===============================
@@ -66,7 +68,7 @@ R2-2  serious   A vertex accepted right after a replay       Two vertex operand 
                 changed the broadcast operands while the     travels with every pair.                     formal model ``buffers``
                 previous event's last pairs were still in
                 the lanes.
-R2-3  serious   A result held through an idle word looked    ``res_valid`` and ``trk_ovf_*`` are          bench assertion in every run
+R2-3  serious   A result held through an idle word looked    ``res_valid`` and ``trk_ovf_*`` are          bench check in every run
                 like two results at a port sampled every     one-cycle strobes loaded with the event
                 clock.                                       ANDed with ``en``.
 R2-4  serious   After ``rst_n`` alone the block ran with     The shadows have no reset and keep the       ``case=reset_clk``
@@ -77,4 +79,8 @@ R2-5  serious   Leaving reset or halt in mid-event made a    A ``first`` bit in 
 R2-6  serious   A ``rst_n`` shorter than an ``hclk`` cycle   A ``clk`` flag set by the reset holds until  ``test=async``,
                 during a table access hung the bus.          the request is seen low, and the slave       formal model ``access``
                                                              answers ERROR when it sees it.
+R2-7  serious   An event full for a long time (a halt drops  A first header that repeats the full         ``case=overflow``, ``case=halt``
+                first headers) saw its tag issued again; the buffer's tag discards that buffer, with a    (``tag_reissue`` sequences),
+                new event's early vertex then replayed the   ``trk_ovf_event`` strobe.                    formal model ``buffers``
+                old event, unflagged.
 ===== ========= ============================================ ============================================ ===============================

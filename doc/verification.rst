@@ -1,0 +1,102 @@
+Verification
+============
+
+The block is verified against the bit-exact reference model
+``model/melaleuca_model.py``, which is written from :doc:`specification` and
+:doc:`interface` and runs at the level of link words. ``tests/gen_cases.py``
+writes each case of the top-level testbench as a stimulus and the port
+events that the model predicts for it (``tests/cases/README.rst``). The
+testbench ``tb/melaleuca_ipt_tb.sv`` was written from the specification
+independently of the RTL. It plays a case at a chosen idle pattern of the
+link, samples ``res_valid`` and ``trk_ovf_*`` on every clock, and checks each
+strobe, its contents and the link word count at which it appears.
+
+Top-level testbench
+-------------------
+
+The sign-off command runs the bench once for each entry of ``design.json``.
+
+===================================== ================================================
+run                                   content
+===================================== ================================================
+``+test=workload +case=workload       twelve full events back to back; prints
++idle=16``                            ``FIGURE latency_cycles`` and ``event_cycles``
+``+test=workload +case=workload       the same expected file with one idle cycle in
++idle=4``                             four, so identical results at identical word
+                                      counts are checked
+``+case=cones +idle=burst``           odd, empty and headerless cones (DR-4, DR-13)
+``+case=saturation``                  DR-14, both saturation limits, ties
+``+case=overflow +idle=4``            overflows, no free buffer, discards, tag reissue
+``+case=vertex``                      vertex rules, closest spacing, release point
+``+case=ranges +idle=4``              every field and table term over its full range
+``+case=halt``, with ``+idle=4``      DR-1, DR-6, table read-back, halt release
+``+case=reset_clk +idle=burst``       ``rst_n`` alone in mid-event and mid-replay
+``+case=reset_ahb``                   ``hresetn`` alone in mid-traffic
+``+test=async``                       directed trials of both resets at every phase of
+                                      table accesses, the first access after each reset,
+                                      register and protocol checks
+===================================== ================================================
+
+``+idle=burst`` leaves gaps of one to five cycles, and AHB commands pause the
+link for longer, so SRAM reads followed by one and by several idle cycles
+occur in every run. The vertex strobe is swept over every phase of the idle
+pattern (DR-3). A strobe loaded at an edge without a link word, or result
+ports that change without ``res_valid``, fail the run (R2-3).
+
+At commit ``5fc6c35`` all twelve runs pass, with ``latency_cycles`` 65 and
+``event_cycles`` 40, in about 1 s of simulation after a 2.5 minute build.
+``tests/run_bench_odd.sh`` builds the same bench at ``CONE_TRACKS`` = 13 and
+runs ``tests/cases/odd13`` at two idle patterns (DR-11); it passes at commit
+``5fc6c35``.
+
+Mutants
+-------
+
+The sign-off mutant analysis runs in CI. At commit ``5fc6c35`` it caught 29
+of 30 mutants over all modules (two more were proved to change no output)
+and 19 of 20 in control logic. The two survivors are these.
+
+============================================ ==============================================
+survivor                                     reason no port test shows it
+============================================ ==============================================
+``ahb_slave.sv``: ``age == 2'd3`` stuck at 1 The slave then acts on the reset flag from the
+                                             first edge of its wait. The access ends with
+                                             ERROR and the write may have been done, which
+                                             the interface allows for an access that meets
+                                             a reset. The protocol model
+                                             (``formal/access.m``) fails without the rule,
+                                             because it tracks the write itself.
+``ahb_slave.sv``: ``state == STATE_IDLE``    The guard matters only if ``ahb_ready`` is
+stuck at 1 in ``transfer``                   high while the slave holds its data phase,
+                                             which AHB-Lite does not allow.
+============================================ ==============================================
+
+Unit benches
+------------
+
+Each unit bench has a reference of its own written from the specification,
+and each runner includes a deliberately failing run or was seen to fail on a
+corrupted expectation.
+
+============================== =====================================================
+runner                         content
+============================== =====================================================
+``tests/unit/run_lane.sh``     every key of the lane bit-exact against
+                               ``tests/unit/lane_ref.py``, with idle cycles after
+                               SRAM reads, in Verilator and in four-state Icarus
+``tests/unit/run_sorter.sh``   sorter, combiner and result registers at 16 and 13
+``tests/unit/run_frontend.sh`` link rules, buffers and replay at 10, 13 and 16
+``tests/unit/run_ahb.sh``      AHB slave and table port, resets at every offset,
+                               with an ordinary and a jittering synchronizer
+============================== =====================================================
+
+``python3 tests/test_model.py`` checks the model against hand-worked values
+and every case against its expected file. ``make -C formal`` runs the Murphi
+models of the buffer and handshake protocols (``formal/README.rst``).
+
+Not run yet
+-----------
+
+Coverage, gate-level simulation of the synthesized and final netlists, the
+four-state run of the final netlist and the scan shift simulation wait for
+the routed database.
