@@ -78,7 +78,7 @@ ci: $(FLOW)/4_3_place.odb
 ci-test: ci-signoff ci
 
 ci-signoff:
-	signoff run signoff/melaleuca_ipt.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/melaleuca_ipt.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # layout picture for the documents
 image: $(FLOW)/4_3_place.odb
