@@ -15,13 +15,17 @@ openroad = openroad -no_init -no_splash -exit $(1) > $(FLOW)/logs/$(basename $(@
   || (tail -30 $(FLOW)/logs/$(basename $(@F)).log; false)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global_place scan place ci ci-test ci-signoff image FORCE
+.PHONY: synth floorplan pdn global_place scan place cts global_route route final signoff own-checks ci ci-test ci-signoff image image-routed FORCE
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
 global_place: $(FLOW)/4_1_global_place.odb
 scan: $(FLOW)/4_2_scan.odb
 place: $(FLOW)/4_3_place.odb
+cts: $(FLOW)/5_1_cts.odb $(FLOW)/clock_report.txt
+global_route: $(FLOW)/5_2_grt.odb
+route: $(FLOW)/5_3_route.odb
+final: $(FLOW)/final.gds
 
 # a stage runs again only when the content of its inputs changes
 INPUTS_1_synth := design.json $(RTL) flow/config.mk
@@ -30,6 +34,10 @@ INPUTS_3_pdn := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl flow/par
 INPUTS_4_1_global_place := $(FLOW)/3_pdn.odb flow/global_place.tcl flow/regions.tcl flow/libraries.tcl flow/parasitics.tcl
 INPUTS_4_2_scan := $(FLOW)/4_1_global_place.odb flow/scan.tcl flow/scan_stitch.tcl flow/libraries.tcl
 INPUTS_4_3_place := $(FLOW)/4_2_scan.odb flow/place.tcl flow/regions.tcl constraints/func.sdc flow/libraries.tcl flow/parasitics.tcl
+INPUTS_5_1_cts := $(FLOW)/4_3_place.odb flow/cts.tcl constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
+INPUTS_5_2_grt := $(FLOW)/5_1_cts.odb flow/global_route.tcl constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
+INPUTS_5_3_route := $(FLOW)/5_2_grt.odb flow/detail_route.tcl flow/corners.tcl flow/parasitics.tcl
+INPUTS_final := $(FLOW)/5_3_route.odb flow/final.tcl flow/stream.py constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(@D)/logs
@@ -42,6 +50,10 @@ $(FLOW)/3_pdn.stamp: $(FLOW)/2_floorplan.odb
 $(FLOW)/4_1_global_place.stamp: $(FLOW)/3_pdn.odb
 $(FLOW)/4_2_scan.stamp: $(FLOW)/4_1_global_place.odb
 $(FLOW)/4_3_place.stamp: $(FLOW)/4_2_scan.odb
+$(FLOW)/5_1_cts.stamp: $(FLOW)/4_3_place.odb
+$(FLOW)/5_2_grt.stamp: $(FLOW)/5_1_cts.odb
+$(FLOW)/5_3_route.stamp: $(FLOW)/5_2_grt.odb
+$(FLOW)/final.stamp: $(FLOW)/5_3_route.odb
 
 # synthesis by the flow scripts, at the slow corner; the platform's list of cells not to use is replaced whole
 $(FLOW)/1_synth.v: $(FLOW)/1_synth.stamp
@@ -67,6 +79,41 @@ $(FLOW)/4_2_scan.odb: $(FLOW)/4_2_scan.stamp
 $(FLOW)/4_3_place.odb: $(FLOW)/4_3_place.stamp
 	INPUT=$(FLOW)/4_2_scan.odb OUTPUT=$@ $(call openroad,flow/place.tcl)
 
+$(FLOW)/5_1_cts.odb: $(FLOW)/5_1_cts.stamp
+	INPUT=$(FLOW)/4_3_place.odb OUTPUT=$@ $(call openroad,flow/cts.tcl)
+
+# insertion delay and port register skew of the built tree, one corner a session
+$(FLOW)/clock_report.txt: $(FLOW)/5_1_cts.odb scripts/clock_report.tcl
+	rm -f $@
+	for corner in SS FF; do \
+	  CORNERS=$$corner INPUT=$< openroad -no_init -no_splash -exit scripts/clock_report.tcl > $(FLOW)/logs/clock_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW)/logs/clock_$$corner.log; exit 1; }; \
+	  sed -n '/^clock report/,$$p' $(FLOW)/logs/clock_$$corner.log >> $@; \
+	done
+	cat $@
+
+$(FLOW)/5_2_grt.odb: $(FLOW)/5_2_grt.stamp
+	INPUT=$(FLOW)/5_1_cts.odb OUTPUT=$@ $(call openroad,flow/global_route.tcl)
+
+$(FLOW)/5_3_route.odb: $(FLOW)/5_3_route.stamp
+	INPUT=$(FLOW)/5_2_grt.odb OUTPUT=$@ $(call openroad,flow/detail_route.tcl)
+
+# fill, the final database and netlist, then the gds streamed by klayout with the platform's layer map
+$(FLOW)/final.odb: $(FLOW)/final.stamp
+	INPUT=$(FLOW)/5_3_route.odb OUTPUT=$@ $(call openroad,flow/final.tcl)
+
+$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/clock_report.txt
+	klayout -zz -rd def_file=$(FLOW)/final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
+	  -rd cells='$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds' \
+	  -r flow/stream.py > $(FLOW)/logs/final_gds.log 2>&1 || (tail -30 $(FLOW)/logs/final_gds.log; false)
+
+# the whole flow to gds, every sign-off group in both modes, then the project's own checks;
+# the checks run even when sign-off fails, and either failure fails the target
+signoff:
+	$(MAKE) final
+	signoff run signoff/melaleuca_ipt.toml --out build/signoff/full; verdict=$$?; \
+	  $(MAKE) own-checks && exit $$verdict
+
 # ci: the flow through placement, held to its constraints, the grid and the floorplan
 ci: $(FLOW)/4_3_place.odb
 	INPUT=$< MODE=func $(call openroad,flow/ci_checks.tcl)
@@ -85,3 +132,10 @@ image: $(FLOW)/4_3_place.odb
 	INPUT=$< OUTPUT=$(FLOW)/placement_boxes.txt $(call openroad,flow/image.tcl)
 	klayout -zz -rd boxes=$(FLOW)/placement_boxes.txt -rd png=runs/placement.png \
 	  -rd title="melaleuca_ipt placed at $$(git rev-parse --short HEAD)" -r flow/image.py
+
+# routed layout picture, m1 to m7
+image-routed: $(FLOW)/final.gds
+	klayout -zz -rd gds=$< -rd png=runs/routed.png -rd platform=$(FLOW_HOME)/platforms/asap7 -r flow/layout_image.py
+
+# the project's own checks of the final database, kept in a file of their own
+-include flow/own_checks.mk

@@ -6,7 +6,9 @@ SS corner (0.63 V, 100 C) with the constraints of constraints/func.sdc; before
 the clock tree the clocks are ideal and the wires are estimated from the
 placement. SRAM timing rests on the typical-only Liberty of the fakeram
 macros, so every slack here is an estimate. Overflow and DRC count wait for
-routing. Area is the design area with the macros.
+routing. Area is the design area with the macros. From C1 on the clocks are
+propagated through the built tree, and hold is the worse of SS and FF. G1 is
+timed on global route parasitics.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 run   RTL        stage reached      WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area um2   record
@@ -18,6 +20,8 @@ P3    1fe67c8    placement, repair  +50.2     0        +20.6     not routed     
 S2    ef9fd49    synthesis                                                         15,798     block_synthesis.rst
 P4    ef9fd49    placement, repair  +50.2     0        +20.6     not routed       16,998     block_placement.rst, run 4
 P5    ef9fd49    placement, repair  +34.2     0                  not routed       17,131     block_placement.rst, run 5
+C1    ef9fd49    clock tree, repair -22.6     -214     +9.5      not routed       17,867     clock_tree.rst
+G1    ef9fd49    global route       -41.7     -185     +1.4      0                17,888     routing.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png

@@ -1,0 +1,141 @@
+source flow/corners.tcl
+read_db $::env(INPUT)
+source flow/parasitics.tcl
+read_sdc constraints/func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+set block [ord::get_db_block]
+
+# the tree routes on m5 and above, so its wires are estimated on m5
+set_wire_rc -clock -layer M5
+
+# clock gates in lvt, like the flops and the tree buffers, sized by their fanout
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+  set drive [expr {$fanout > 13 ? 4 : 2}]
+  $inst swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
+}
+
+# the tree builder would give the srams a macro tree of their own, clocked apart from the
+# registers, so their clock pins leave the net here and join the register tree afterwards
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+  }
+}
+
+# trunk from the clk pin on the west edge to the core centre, a buffer every 50 um
+set trunk_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set trunk_step [ord::microns_to_dbu 50]
+set core [$block getCoreArea]
+set port_net [[$block findBTerm clk] getNet]
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set sinks [$port_net getITerms]
+set stops [list [list [$core xMin] $pin_y]]
+for {set x [expr {[$core xMin] + $trunk_step}]} {$x < $centre_x - $trunk_step / 2} {incr x $trunk_step} {
+  lappend stops [list $x $pin_y]
+}
+lappend stops [list $centre_x $centre_y]
+set feed $port_net
+foreach stop $stops {
+  set index [lsearch $stops $stop]
+  set buffer [odb::dbInst_create $block $trunk_buffer clk_trunk_$index]
+  set output [odb::dbNet_create $block clk_trunk_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}$stop
+  $buffer setPlacementStatus PLACED
+  set feed $output
+}
+foreach sink $sinks {
+  $sink disconnect
+  $sink connect $feed
+}
+puts "clock: trunk of [llength $stops] buffers to [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] um"
+detailed_placement
+
+# registers and clock gates below the trunk, with small leaf clusters; the tree builder
+# balances the gated branches against the ungated registers
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25
+
+# an sram joins the nearest last-level net above the clock gates, in the ungated part of the
+# register tree: its clock then leads the gated flops that write it by about a gate and a
+# buffer, which keeps most hold buffers off its inputs and costs only setup that its inputs have spare
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set gates 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} { incr gates }
+  }
+  if {$gates && $driver ne "" && [ungated $net]} {
+    lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts [format "clock: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# repair, with scan enable free as in placement; setup at the slow corner, hold at both
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 15
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUTPUT)

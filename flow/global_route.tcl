@@ -1,0 +1,40 @@
+source flow/corners.tcl
+read_db $::env(INPUT)
+source flow/parasitics.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# m2 also carries the cell rails and most pin access, so it keeps more of its tracks free
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -congestion_report_file [file dirname $::env(OUTPUT)]/logs/5_2_congestion.rpt -congestion_iterations 100 -verbose
+
+# repair on global route parasitics, then route what moved
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file [file dirname $::env(OUTPUT)]/logs/5_2_congestion_repair.rpt
+
+# the platform's lef gives no antenna rules, so this only confirms that nothing is found
+check_antennas
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $::env(OUTPUT)
