@@ -25,7 +25,7 @@ place: $(FLOW)/4_3_place.odb
 cts: $(FLOW)/5_1_cts.odb $(FLOW)/clock_report.txt
 global_route: $(FLOW)/5_2_grt.odb
 route: $(FLOW)/5_3_route.odb
-final: $(FLOW)/final.gds
+final: $(FLOW)/final.gds $(FLOW)/final_timing.txt
 
 # a stage runs again only when the content of its inputs changes
 INPUTS_1_synth := design.json $(RTL) flow/config.mk
@@ -36,8 +36,8 @@ INPUTS_4_2_scan := $(FLOW)/4_1_global_place.odb flow/scan.tcl flow/scan_stitch.t
 INPUTS_4_3_place := $(FLOW)/4_2_scan.odb flow/place.tcl flow/regions.tcl constraints/func.sdc flow/libraries.tcl flow/parasitics.tcl
 INPUTS_5_1_cts := $(FLOW)/4_3_place.odb flow/cts.tcl constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
 INPUTS_5_2_grt := $(FLOW)/5_1_cts.odb flow/global_route.tcl constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
-INPUTS_5_3_route := $(FLOW)/5_2_grt.odb flow/detail_route.tcl flow/corners.tcl flow/parasitics.tcl
-INPUTS_final := $(FLOW)/5_3_route.odb flow/final.tcl flow/stream.py constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
+INPUTS_5_3_route := $(FLOW)/5_2_grt.odb flow/detail_route.tcl
+INPUTS_final := $(FLOW)/5_3_route.odb flow/final.tcl
 
 $(FLOW)/%.stamp: FORCE
 	@mkdir -p $(@D)/logs
@@ -102,7 +102,17 @@ $(FLOW)/5_3_route.odb: $(FLOW)/5_3_route.stamp
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	INPUT=$(FLOW)/5_3_route.odb OUTPUT=$@ $(call openroad,flow/final.tcl)
 
-$(FLOW)/final.gds: $(FLOW)/final.odb $(FLOW)/clock_report.txt
+# timing of the routed block on extracted parasitics, one corner a session
+$(FLOW)/final_timing.txt: $(FLOW)/final.odb flow/report.tcl constraints/func.sdc flow/corners.tcl flow/parasitics.tcl
+	rm -f $@
+	for corner in SS FF; do \
+	  CORNERS=$$corner INPUT=$< openroad -no_init -no_splash -exit flow/report.tcl > $(FLOW)/logs/final_timing_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW)/logs/final_timing_$$corner.log; exit 1; }; \
+	  sed -n '/^timing at/,/^tns min/p' $(FLOW)/logs/final_timing_$$corner.log >> $@; \
+	done
+	cat $@
+
+$(FLOW)/final.gds: $(FLOW)/final.odb flow/stream.py $(FLOW)/clock_report.txt
 	klayout -zz -rd def_file=$(FLOW)/final.def -rd gds=$@ -rd platform=$(FLOW_HOME)/platforms/asap7 \
 	  -rd cells='$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds' \
 	  -r flow/stream.py > $(FLOW)/logs/final_gds.log 2>&1 || (tail -30 $(FLOW)/logs/final_gds.log; false)

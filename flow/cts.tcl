@@ -45,7 +45,7 @@ lappend stops [list $centre_x $centre_y]
 set feed $port_net
 foreach stop $stops {
   set index [lsearch $stops $stop]
-  set buffer [odb::dbInst_create $block $trunk_buffer clk_trunk_$index]
+  set buffer [odb::dbInst_create $block $trunk_buffer clk_trunk_buffer_$index]
   set output [odb::dbNet_create $block clk_trunk_$index]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $feed

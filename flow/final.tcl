@@ -1,6 +1,5 @@
-source flow/corners.tcl
 read_db $::env(INPUT)
-source flow/parasitics.tcl
+set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set stem [file rootname $::env(OUTPUT)]
 
@@ -10,21 +9,11 @@ filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLER
 global_connect
 check_placement
 
-# database, def and netlist before extraction, which drops the router's patches
+# database, def and netlist
 write_db $::env(OUTPUT)
 write_def $stem.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $stem.v
 
-# timing on extracted wires, one corner at a time as sign-off does
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -format end
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -format end
-}
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
 # cells by threshold voltage, taps and fillers left out

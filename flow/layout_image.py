@@ -1,19 +1,29 @@
 import pya
 
-# routed layout from the gds, in the platform's layer colours, routing layers only
-SHOWN = {19, 20, 30, 40, 50, 60, 70}
+# routed layout from the gds, one solid colour a routing layer, lower layers drawn first
+LAYERS = [
+    (20, 0x6c8ebf),
+    (30, 0x82b366),
+    (40, 0xd79b00),
+    (50, 0xb85450),
+    (60, 0x9673a6),
+    (70, 0x56517e),
+]
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds, False)
-view.load_layer_props(f"{platform}/KLayout/asap7.lyp")
-layer = view.begin_layers()
-while not layer.at_end():
-    node = layer.current()
-    node.visible = node.source_layer in SHOWN and node.source_datatype == 0
-    layer.next()
+view.clear_layers()
+for number, colour in LAYERS:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{number}/0@{index + 1}"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png, 800, 660)

@@ -8,7 +8,8 @@ placement. SRAM timing rests on the typical-only Liberty of the fakeram
 macros, so every slack here is an estimate. Overflow and DRC count wait for
 routing. Area is the design area with the macros. From C1 on the clocks are
 propagated through the built tree, and hold is the worse of SS and FF. G1 is
-timed on global route parasitics.
+timed on global route parasitics, F1 on extracted ones, one corner a session.
+The DRC count of F1 is the router's.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 run   RTL        stage reached      WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area um2   record
@@ -22,9 +23,14 @@ P4    ef9fd49    placement, repair  +50.2     0        +20.6     not routed     
 P5    ef9fd49    placement, repair  +34.2     0                  not routed       17,131     block_placement.rst, run 5
 C1    ef9fd49    clock tree, repair -22.6     -214     +9.5      not routed       17,867     clock_tree.rst
 G1    ef9fd49    global route       -41.7     -185     +1.4      0                17,888     routing.rst
+F1    ef9fd49    routed, final      -10.6     -22      -5.0      0          0     17,888     routing.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
 
    Run P4 after placement with repair: macros grey, scan flops dark blue,
    other cells light blue.
+
+.. figure:: routed.png
+
+   Run F1 routed, M2 to M7.

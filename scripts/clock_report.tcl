@@ -8,9 +8,12 @@ set block [ord::get_db_block]
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} { error "clock report: one corner a session, CORNERS gave '$corners'" }
 
-# extracted wires once routed, estimated before
+# extracted wires once routed, through a spef, which the timer needs; estimated before
 if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+  set spef [file rootname $::env(INPUT)]_clock_$corner.spef
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
