@@ -2,7 +2,7 @@ First sign-off run on the routed block
 ======================================
 
 The routed database of ``runs/routing.rst`` (``build/flow/final.odb`` and
-``final.gds``, RTL of commit ``4705509``, ``CONE_TRACKS`` = 10, detailed
+``final.gds``, RTL of commit ``ef9fd49``, ``CONE_TRACKS`` = 10, detailed
 routing with 0 violations) was judged by the sign-off command in three runs
 of its own, one for each group that needs the layout, so that the groups ran
 side by side:
@@ -13,8 +13,10 @@ side by side:
    signoff run signoff/melaleuca_ipt.toml --only decks  --out build/signoff/decks
    signoff run signoff/melaleuca_ipt.toml --only layout --out build/signoff/layout
 
-The function group (lock, design, bench, coverage, mutants) passed in CI on
-the same RTL. Gate-level simulation and the logic group (size, equivalence,
+The function group (lock, design, bench, coverage, mutants) passed on the
+RTL of commit ``4705509`` and later, whose AHB slave no longer raises a
+request from a data phase that meets ``hresetn``; the routed netlist still
+has the earlier slave, and the next rebuild takes the fix. Gate-level simulation and the logic group (size, equivalence,
 RTL match, structure, crossings) were not run in this pass, nor were the
 project checks (rebuilt, levels, goals, faults, record). The SRAM timing
 rests on the typical-only Liberty of the macros, so every slack that touches
