@@ -318,7 +318,7 @@ def check_placed(facts, failures):
         region = region_of(region_edges, (blockage[0] + blockage[2]) / 2, (blockage[1] + blockage[3]) / 2)
         free[region] -= (blockage[2] - blockage[0]) * (blockage[3] - blockage[1]) / um / um
     for cell in facts["cells"]:
-        if cell[2] == "NONE":
+        if cell[2] == "NONE" or cell[1] == "CORE_SPACER":
             continue
         region = region_of(region_edges, (cell[3] + cell[5]) / 2, (cell[4] + cell[6]) / 2)
         used[region] += (cell[5] - cell[3]) * (cell[6] - cell[4]) / um / um
