@@ -117,6 +117,13 @@ the input needs hold delay that the 613 ps budget at SS can barely carry.
 The stage took 5 min 47 s on 8 threads. The design area is 17,867 um2 (57%),
 with 75,532 cells besides taps, 17.1% LVT, 62.8% RVT and 20.1% SLVT.
 
+Sign-off of the routed block found 45 of 8,621 clock pins over the 60 ps
+slew limit at TT, up to 99.4 ps at ``u_lane0/u_stage7/q[90]``. Its leaf net,
+behind the gate of lane 0 stage 7 group 2, has 12 sinks spread over
+93 x 43 um, because placement scattered the group's flops and the tree
+builder stops splitting at 15 sinks. Sign-off read the mean insertion
+(SS 333.7 ps, FF 204.1 ps) and the port skew (42.2 ps) within its limits.
+
 Not checked
 -----------
 

@@ -107,4 +107,37 @@ landing shapes are wider than the layers allow::
 The grid needs M6 and M7 straps, or a via rule that keeps the landing shapes
 within the layers' widths, between M5 and M8.
 
-Every failing item stands in ``signoff/pending`` with its figure.
+
+Whole run on the renamed database
+---------------------------------
+
+The three trunk buffers were then renamed in ``final.odb`` by a one-off
+openroad session, and the DEF, netlist and GDS written again
+(``runs/routing.rst``). That patch is not part of the flow: the committed
+``flow/cts.tcl`` names the buffers apart, so a rebuild from the clock tree
+gives the same names without it. A whole run,
+``signoff run signoff/melaleuca_ipt.toml --out build/signoff/full``, then gave
+SIGNOFF FAIL with these changes against the runs above:
+
+================= ========= ===========================================================
+class             verdict   result
+================= ========= ===========================================================
+parasitics        pass      every loaded net annotated
+power             pass      34.45 mW at the workload, 26.93 mW of it the SRAM estimate
+ir                pass      2.12% (14.8 mV) against 2.5%
+gatesim           fail      ``test=async`` on the synthesized and final netlists: the
+                            ``hresetn`` write trial that commit ``4705509`` fixed in
+                            the RTL after these netlists were made
+equiv, rtl        fail      scan is not declared under ``[[inserted]]``; ``rtl`` also
+                            compares against the later AHB slave
+structure         fail      9 unread inputs without an ``[[allow]]`` entry
+crossings         fail      252 crossings without a ``[[crossing]]`` entry
+record            error     no ``runs/signoff.csv`` yet
+goals, size       pass
+================= ========= ===========================================================
+
+Setup, hold, clocks, electrical and DRC read as in the runs above. The slew
+pins are ``u_buf_a`` write-data nets with two loads about 110 um apart. Every
+failing item stands in ``signoff/pending`` with its figure. The power and IR
+figures rest on a database patched outside the flow and on the typical-only
+SRAM estimate, so they are estimates until the rebuild.
