@@ -31,7 +31,7 @@ final: $(FLOW)/final.gds $(FLOW)/final_timing.txt
 # a stage runs again only when the content of its inputs changes
 INPUTS_1_synth := design.json $(RTL) flow/config.mk
 INPUTS_2_floorplan := $(FLOW)/1_synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/regions.tcl flow/libraries.tcl
-INPUTS_3_pdn := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl flow/parasitics.tcl
+INPUTS_3_pdn := $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/libraries.tcl flow/parasitics.tcl scripts/check_rails.tcl
 INPUTS_4_1_global_place := $(FLOW)/3_pdn.odb flow/global_place.tcl flow/regions.tcl flow/libraries.tcl flow/parasitics.tcl
 INPUTS_4_2_scan := $(FLOW)/4_1_global_place.odb flow/scan.tcl flow/scan_stitch.tcl flow/libraries.tcl
 INPUTS_4_3_place := $(FLOW)/4_2_scan.odb flow/place.tcl flow/regions.tcl constraints/func.sdc flow/libraries.tcl flow/parasitics.tcl
@@ -74,6 +74,9 @@ $(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
 
 $(FLOW)/3_pdn.odb: $(FLOW)/3_pdn.stamp
 	INPUT=$(FLOW)/2_floorplan.odb OUTPUT=$@ $(call openroad,flow/pdn.tcl)
+	INPUT=$@ openroad -no_init -no_splash -exit scripts/check_rails.tcl > $(FLOW)/logs/3_pdn_rails.log 2>&1 \
+	  || { tail -15 $(FLOW)/logs/3_pdn_rails.log; false; }
+	grep '^rails:' $(FLOW)/logs/3_pdn_rails.log
 
 $(FLOW)/4_1_global_place.odb: $(FLOW)/4_1_global_place.stamp
 	INPUT=$(FLOW)/3_pdn.odb OUTPUT=$@ $(call openroad,flow/global_place.tcl)

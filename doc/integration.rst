@@ -13,8 +13,9 @@ RTL ``7603fbc``), recorded in *Full sign-off run on the routed block*. Run
 F3 (*Closure of the frozen RTL*) built the fixed outline given below and
 supersedes F2 where this page names it. The block is not signed off: in F3
 the static IR drop of VSS reaches 5.99% against 2.5% at one clock buffer on
-the west edge, which stays open in ``signoff/pending``. Every other sign-off
-group passes in F3.
+the west edge. Its cause is a rail end without a via to the grid, which the
+grid of ``flow/pdn.tcl`` no longer leaves; the drop of that grid is not
+measured yet. Every other sign-off group passes in F3.
 
 Views
 -----
@@ -163,7 +164,7 @@ its supply and the block's M9 pins.
 ===== ======================= =========================== ======
 rail  inside the block        left to the top (of 2.5%)   run
 ===== ======================= =========================== ======
-VSS   5.99% (41.9 mV), open   none while it is open       F3
+VSS   5.99% (41.9 mV), fail   none while it fails         F3
 VDD   1.74% (12.2 mV)         0.76% (about 5.3 mV)        F3
 ===== ======================= =========================== ======
 

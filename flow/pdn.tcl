@@ -27,9 +27,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# every sram gets its own m5 straps across its m4 supply pins, joined to the core's m6 straps
+# every sram gets its own m5 straps across its m4 supply pins, joined to the core's m6 straps;
+# the core grid stops 1.5 um above and below each sram, inside the 2 um row halo of the floorplan:
+# at 2 um pdngen put no via stack on the last rail below u_buf_a and above u_buf_b, which left
+# 45 um of each rail unfed (scripts/check_rails.tcl, runs/closure.rst)
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64 fakeram_256x128} \
-  -voltage_domains Core -halo {2.0 2.0 2.0 2.0}
+  -voltage_domains Core -halo {2.0 1.5 2.0 1.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

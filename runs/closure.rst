@@ -259,3 +259,58 @@ netlist, 1 in 16 and 1 in 4 with identical counts 1125/12/96/1/0 and latency
 Synthesis to route of F3 ran once, with stage scripts equal in content to
 those of commit ``0ddf2b5``, and was not repeated after the ECO changes,
 which do not touch those stages. Hold at FF is 0.7 ps, the thinnest margin of the run.
+
+IR drop of F3: the cause read from the grid
+-------------------------------------------
+
+F3's ``build/signoff/full/ir/VSS.voltage.csv`` was read along the rows
+around the worst node. On the VSS rail at y = 111.24 um, the top rail of the
+last row below ``u_buf_a``, the drop falls off evenly from 41.9 mV at the
+west end to 3.2 mV at x = 53 um, about 0.9 mV a micron; the rails at 110.70
+and 109.62 um stay under 0.5 mV over the same span. A straight slope along
+one rail is current running along the M1 and M2 follow-pins with no via up
+to the grid. The grid of F3's final database, read shape by shape in the
+window (OpenROAD, ``dbSWire`` boxes of VSS), shows why:
+
+::
+
+   M5 core straps at x = 4.1, 14.9, 25.7, 36.5 um:  y = 51.277 .. 110.723
+   M2 follow-pin at y = 111.24:                     x = 2.160 .. 122.094
+   first M2-to-M5 via on that rail:                 x = 47.3 um
+   u_buf_a:                                         y = 113.28 .. 160.08
+
+The rows stop at the 2 um halo of the floorplan (``tapcell -halo_width_y 2``),
+so the last row's top rail lies 2.04 um below the macro. The grid's SRAM
+halo in ``flow/pdn.tcl`` was 2 um too, so the rail lies 40 nm below the
+halo's edge (y = 111.28 um). pdngen put no via stack on it and ended the
+straps on the rail below; a stack there would have ended 17 nm short of the
+edge (its M4-to-M5 via is 46 nm tall), so which of pdngen's rules dropped it
+was not found. That left the first 45 um of the rail fed from x = 47.3 um
+only. The mirrored case is the first
+VDD rail above ``u_buf_b`` (y = 51.03 um, 45.4 um unfed). The other four
+SRAMs sit at heights where the last rail keeps a larger gap to the halo. A
+``BUFx12f`` clock buffer at the west end of the VSS rail then drew its
+current through the whole unfed length.
+
+The fix is in the grid: the SRAM grid's halo is 1.5 um above and below each
+macro (2 um at the sides as before), inside the 2 um row halo, so every
+rail's via stack lies outside it. ``scripts/check_rails.tcl`` now runs in the
+``pdn`` stage and fails when an end of any M2 follow-pin of VDD or VSS lies
+farther than one M5 strap pitch (10.8 um) from its nearest via to the
+straps. On F3's floorplan with both grids:
+
+::
+
+   halo 2.0 (F3):  rails: VDD west end of rail y=51.030 x=2.160..181.872 unfed for 45.39 um
+                   rails: VSS west end of rail y=111.240 x=2.160..122.094 unfed for 45.20 um
+                   rails: FAIL
+   halo 1.5:       rails: VDD 617 rail segments, longest unfed end 10.55 um, 0 over 10.8 um
+                   rails: VSS 616 rail segments, longest unfed end 10.74 um, 0 over 10.8 um
+                   rails: PASS
+
+With 1.5 um the core straps over the rail end at y = 111.263 um with the
+stack at 111.24, and the SRAM grid's M5 straps begin at 113.28 um, 2 um
+away. The clock tree is left as it was: the leaf buffer drew no more than
+the grid should carry, and sizing it down would not have fed the rail. The
+change needs a run from the grid stage on; the drop it gives is measured by
+the next whole run.
