@@ -81,6 +81,124 @@ foreach pin [get_pins -hierarchical * -filter "direction == output"] {
 set hold_margin 2.0
 set setup_margin 2.0
 
+# registers on port paths at SS against their clock's mean arrival: the specification allows 5% of
+# the period (47.15 ps), and the tree builder does not balance them, so in run F4 the head of one scan
+# chain came out 49.7 ps early. The stage works to 40 ps, since its own arrivals differ from the
+# sign-off run's by a few picoseconds. The ss arrival is the late one, the only one in a session of
+# two corners, scaled to midway between early and late by the uniform 5% derates of the sdc.
+set skew_target 40.0
+set midway [expr {(0.95 / 1.05 + 1.0) / 2.0}]
+set clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[sta::sta_to_db_inst [$pin instance]] eq "NULL"} continue
+  if {[[sta::sta_to_db_inst [$pin instance]] findITerm SI] eq "NULL"} continue
+  dict set clock_pins [get_full_name $pin] $pin
+}
+set port_registers [dict create]
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {clk hclk scan_en scan_mode}} continue
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    set name [regsub {/[^/]+$} [get_full_name $pin] /CLK]
+    if {[dict exists $clock_pins $name]} { dict set port_registers $name [dict get $clock_pins $name] }
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  foreach pin [get_fanin -to $port -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[dict exists $clock_pins $name]} { dict set port_registers $name [dict get $clock_pins $name] }
+  }
+}
+if {![dict size $port_registers]} { error "eco: no register on a port path" }
+
+# offsets from the mean of each clock, largest first: {|offset| offset name pin}
+proc port_offsets {} {
+  set times [dict create]
+  dict for {name pin} $::port_registers {
+    set clock [get_full_name [get_property $pin clocks]]
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq ""} { error "eco: no clock arrival at $name" }
+    dict lappend times $clock [list $name $pin [expr {$late * $::midway}]]
+  }
+  set offsets {}
+  dict for {clock entries} $times {
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $entries { lindex $entry 2 }]] / [llength $entries]}]
+    foreach entry $entries {
+      lassign $entry name pin time
+      lappend offsets [list [expr {abs($time - $mean)}] [expr {$time - $mean}] $name $pin]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $offsets]
+}
+
+# the buffers and clock gates that drive a clock pin, nearest first, up to five levels
+proc clock_path_cells {pin} {
+  set cells {}
+  for {set level 0} {$level < 5} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set inst [$driver instance]
+    if {![regexp {^(BUF|ICG)} [get_property $inst ref_name]]} break
+    lappend cells $inst
+    set pin ""
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} { set pin $input }
+    }
+    if {$pin eq ""} break
+  }
+  return $cells
+}
+
+# excess over the target, summed over the registers
+proc skew_excess {offsets} {
+  set excess 0.0
+  foreach entry $offsets {
+    if {[lindex $entry 0] <= $::skew_target} break
+    set excess [expr {$excess + [lindex $entry 0] - $::skew_target}]
+  }
+  return $excess
+}
+
+# a clock cell on the branch of a register beyond the target, worst register first, goes one flavour
+# slower for an early register and faster for a late one, where that lowers the summed excess by 0.5 ps
+# or more without raising the largest offset, and setup and hold stay above what they are or their
+# 2 ps margins, less 0.5 ps
+set offsets [port_offsets]
+puts [format "eco: port registers at SS: %d, largest offset %+.1f ps at %s, excess %.1f ps" [llength $offsets] \
+  [lindex $offsets 0 1] [lindex $offsets 0 2] [skew_excess $offsets]]
+for {set attempt 0} {$attempt < 50} {incr attempt} {
+  set excess [skew_excess $offsets]
+  if {$excess == 0.0} break
+  set largest [lindex $offsets 0 0]
+  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin) - 0.5}]
+  set hold_floor [expr {min([sta::worst_slack -min], $hold_margin) - 0.5}]
+  set fixed 0
+  foreach entry [lrange $offsets 0 19] {
+    lassign $entry worst offset name pin
+    if {$worst <= $skew_target} break
+    set step [expr {$offset < 0 ? -1 : 1}]
+    foreach cell [clock_path_cells $pin] {
+      if {![swap_flavour $cell $step]} continue
+      set trial [port_offsets]
+      if {[skew_excess $trial] <= $excess - 0.5 && [lindex $trial 0 0] <= $largest \
+          && [sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor} {
+        lappend swaps [format "skew %s %s, excess %.1f ps to %.1f ps" [get_full_name $cell] \
+          [get_property $cell ref_name] $excess [skew_excess $trial]]
+        set offsets $trial
+        set fixed 1
+        break
+      }
+      swap_flavour $cell [expr {-$step}]
+    }
+    if {$fixed} break
+  }
+  if {!$fixed} break
+}
+puts [format "eco: port registers at SS: largest offset %+.1f ps at %s, excess %.1f ps over %.1f ps" \
+  [lindex $offsets 0 1] [lindex $offsets 0 2] [skew_excess $offsets] $skew_target]
+foreach entry [lrange $offsets 0 4] { puts [format "eco:   %+7.1f ps  %s" [lindex $entry 1] [lindex $entry 2]] }
+
 # setup to its 2 ps margin: a cell of the worst path goes one flavour faster while hold stays above
 # what it is or 0, less 0.5 ps for the ripple of the cell's new pin load, and SLVT stays within 25%
 for {set attempt 0} {$attempt < 100} {incr attempt} {
