@@ -314,3 +314,110 @@ away. The clock tree is left as it was: the leaf buffer drew no more than
 the grid should carry, and sizing it down would not have fed the rail. The
 change needs a run from the grid stage on; the drop it gives is measured by
 the next whole run.
+
+Run F4
+------
+
+Run F4 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
+of commit ``a10098f`` (the grid fix above) with an empty ``build/``, from
+synthesis to the views, in 2 h 23 min. The ``pdn`` stage's rail check
+passed (longest unfed end 10.74 um on VSS, 10.55 um on VDD). Detailed routing
+ended with 0 violations (21,619 after the first pass). The ECO stage found
+setup at SS 10.6 ps short on R5 and mended it with 22 flavour swaps, mostly
+hold buffers of global routing that lay on the worst path::
+
+   eco before SS: setup -10.6 ps, hold 17.3 ps
+   eco before FF: setup 152.5 ps, hold 4.6 ps
+   eco: 0 cells added, 22 swapped to another flavour, 0 nets routed again, SLVT share 17.5%
+   eco after SS: setup 2.1 ps, hold 17.3 ps
+   eco after FF: setup 155.8 ps, hold 4.6 ps
+
+The sign-off run passed every group but ``clocks``, and the IR drop is now
+within its limit::
+
+   PASS  ir           2 of 2 items passed, 564 s
+   FAIL  clocks       15 of 16 items passed, 599 s
+           fail port_skew/func/SS/clk: 0.049672 ns (at most 0.04715), u_combiner/u_stage1/q[57]$_DFF_P_/CLK at 0.2692, mean 0.3188; 1 of 271 port registers over
+   SIGNOFF FAIL melaleuca_ipt (not signed off): 26 passed; failed: clocks
+
+   drop/VDD         1.7617 % (at most 2.5), 12.3 mV at clkbuf_2_3_0_clk_trunk_2_regs (121.5, 98.55)
+   drop/VSS         1.9139 % (at most 2.5), 13.4 mV at clkload55 (121.527, 98.28)
+   setup/func/SS    0.001599 ns, trk_data[127] to u_link/word_data[127]$_DFF_P_/D
+   hold/func/FF     0.004591 ns, u_lane0/u_stage8/q[4]$_DFF_P_/QN to u_lane0/u_stage7/q[1]$_DFF_P_/SI
+   slew/func/TT     25.843 ps (at most 60), 0 of 8849 pins over
+   slew/func/SS     0 pins over; worst 0.2847 ns
+
+============================= ============ ============
+figure                        F3           F4
+============================= ============ ============
+setup at SS                   +3.0 ps      +1.6 ps
+hold (worst corner)           +0.7 ps      +4.6 ps
+clock-pin slew at TT          26.8 ps      25.8 ps
+worst slew at SS              263.8 ps     284.7 ps
+port skew, clk at SS          29.8 ps      49.7 ps
+IR drop VSS, VDD              5.99, 1.74%  1.91, 1.76%
+power at TT                   34.32 mW     34.35 mW
+placed cells                  77,929       78,383
+signal wire                   516,735 um   520,156 um
+============================= ============ ============
+
+The own checks passed and every view was written and read back.
+
+Port skew
+~~~~~~~~~
+
+``u_combiner/u_stage1/q[57]`` heads scan chain 10 (``scan_in[10]`` drives
+its SI), so it is a register on a port path, and the specification holds
+those within 5% of the period (47.15 ps) of their clock's mean arrival at
+every corner. Its clock comes through the clock gate of its stage and two
+``BUFx12f`` levels from ``clkbuf_leaf_61_clk_trunk_2``, a branch of the tree
+with fewer delay buffers than the mean port register's. The tree builder
+balances the skew of all sinks, not port registers against their mean, and
+nothing in the flow moved them: the clock-tree stage's own report already
+showed the same register 47.5 ps early (an estimate), and F3, with another
+placement, had 29.8 ps. It is the only one over; TT (36.9 ps) and FF
+(29.8 ps) pass.
+
+The ECO stage now balances them before its setup and hold swaps. A clock
+buffer or clock gate on the branch of a register beyond 40 ps of its clock's
+mean at SS goes one flavour slower (early register) or faster (late
+register), where that lowers the summed excess over 40 ps by 0.5 ps or more
+without raising the largest offset, and setup and hold keep the floors of
+the other swaps. The stage's arrivals are the SS late ones of its two-corner
+session, scaled to midway between early and late by the uniform 5% derates;
+they read q[57] 59.1 ps early where the sign-off run reads 49.7 ps, which is
+why the stage works to 40 ps. On F4's routed database (commit ``67ff68f``)::
+
+   eco: port registers at SS: 573, largest offset -59.1 ps at u_combiner/u_stage1/q[57]$_DFF_P_/CLK, excess 187.5 ps
+   eco: skew clkbuf_1_0__f_u_combiner/u_stage1/gen_group[0].gated_clk BUFx12f_ASAP7_75t_R, excess 187.5 ps to 182.7 ps
+   ...
+   eco: skew clkbuf_leaf_61_clk_trunk_2 BUFx12f_ASAP7_75t_R, excess 0.7 ps to 0.0 ps
+   eco: port registers at SS: largest offset -35.3 ps at u_result/u_result/q[51]$_DFF_P_/CLK, excess 0.0 ps over 40.0 ps
+   eco after SS: setup 2.1 ps, hold 17.3 ps
+   eco after FF: setup 155.8 ps, hold 4.6 ps
+
+Eleven clock cells went from LVT to RVT: the leaf and gate levels of
+``u_combiner/u_stage1`` and ``u_stage2`` and of ``u_result/u_result`` (whose
+``res_sum`` registers were next at about -48 ps), and one upper buffer.
+
+Run F4b, the ECO stage again on F4's routed database, then ``make signoff
+NUM_CORES=6`` (without ``--record``, so the sign-off run compared its figures
+with F4's record), gave the first whole sign-off pass::
+
+   PASS  slack        36 of 36 items passed, 333 s
+   PASS  ir           2 of 2 items passed, 545 s
+   PASS  clocks       16 of 16 items passed, 607 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+   port_skew/func/SS/clk   0.027524 ns (at most 0.04715), u_lane1/u_stage5/q[421]$_DFF_P_/CLK at 0.3466, mean 0.319
+   port_skew/func/TT/clk   0.025122 ns, u_link/evt_drop$_DFF_P_/CLK
+   port_skew/func/FF/clk   0.025469 ns, u_link/evt_drop$_DFF_P_/CLK
+   setup/func/SS           0.001853 ns, trk_data[127] to u_link/word_data[127]$_DFF_P_/D
+   hold/func/FF            0.004591 ns, u_lane0/u_stage8/q[4]$_DFF_P_/QN to u_lane0/u_stage7/q[1]$_DFF_P_/SI
+   slew/func/TT            25.843 ps (at most 60)
+   drop/VSS, drop/VDD      1.9139 %, 1.7617 % (at most 2.5)
+
+F4b is not a rebuild from a clean checkout: its stages up to the route are
+F4's, at commit ``a10098f``, whose scripts for those stages equal those of
+``67ff68f``.

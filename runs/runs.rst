@@ -15,7 +15,9 @@ The DRC count of F1 is the router's. From S3 on the flow has the grid of
 hold margin. From P7 on the outline is the fixed one of the specification,
 and R and E rows are timed on extracted parasitics at SS and FF. P7 to E3 and
 P8 to E4 are two whole runs of the flow from an empty ``build/``, the second
-(run F3) with the closure changes of ``closure.rst``.
+(run F3) with the closure changes of ``closure.rst``; P9 to F4 is run F4,
+with the grid that feeds every rail end (commit ``a10098f``). R5's TNS was
+not kept.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 run   RTL        stage reached      WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area um2   record
@@ -46,6 +48,12 @@ G4    7603fbc    global route       +4.5      0        +7.0      0              
 R4    7603fbc    routed             -8.0      -8       -1.7      0          0     18,145     closure.rst
 E4    7603fbc    ECO                +3.0      0        +1.4      0          0     18,145     closure.rst
 F3    7603fbc    final, sign-off    +3.0      0        +0.7      0          0     18,145     closure.rst
+P9    7603fbc    placement, repair  +50.1     0                  not routed       17,072     closure.rst
+C5    7603fbc    clock tree, repair -18.7     -60      +9.9      not routed       18,023     closure.rst
+G5    7603fbc    global route       +1.8      0        +5.3      0                18,175     closure.rst
+R5    7603fbc    routed             -10.6              +4.6      0          0     18,175     closure.rst
+E5    7603fbc    ECO                +2.1      0        +4.6      0          0     18,175     closure.rst
+F4    7603fbc    final, sign-off    +1.6      0        +4.6      0          0     18,175     closure.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
