@@ -228,8 +228,10 @@ for {set attempt 0} {$attempt < 100} {incr attempt} {
   if {$path eq "" || [get_property $path slack] >= $hold_margin} break
   set setup_floor [expr {min([sta::worst_slack -max], $setup_margin) - 0.5}]
   set fixed 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
+  # the path's object lasts only until the next swap, so its pins are read first
+  set endpoint [get_property $path endpoint]
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [$pin instance] eq ""} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![swappable $inst] || ![swap_flavour [$pin instance] -1]} continue
@@ -239,6 +241,33 @@ for {set attempt 0} {$attempt < 100} {incr attempt} {
       break
     }
     swap_flavour [$pin instance] 1
+  }
+  # with every data cell at its slowest flavour, a clock cell on the capturing register's branch goes
+  # one flavour faster, where hold gains 0.1 ps or more, setup keeps its floor and the registers on
+  # port paths keep their excess and largest offset
+  if {!$fixed} {
+    set before [sta::worst_slack -min]
+    set clock_pin ""
+    foreach input [get_pins -of_objects [$endpoint instance] -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] eq "CLK"} { set clock_pin $input }
+    }
+    if {$clock_pin ne ""} {
+      set excess [skew_excess $offsets]
+      set largest [expr {max([lindex $offsets 0 0], $skew_target)}]
+      foreach cell [clock_path_cells $clock_pin] {
+        if {![swap_flavour $cell 1]} continue
+        set trial [port_offsets]
+        if {[sta::worst_slack -min] >= $before + 0.1 && [sta::worst_slack -max] >= $setup_floor \
+            && [skew_excess $trial] <= $excess && [lindex $trial 0 0] <= $largest} {
+          lappend swaps [format "hold %s %s, on the clock of %s" [get_full_name $cell] \
+            [get_property $cell ref_name] [get_full_name $clock_pin]]
+          set offsets $trial
+          set fixed 1
+          break
+        }
+        swap_flavour $cell -1
+      }
+    }
   }
   if {!$fixed} break
 }
