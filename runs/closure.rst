@@ -421,3 +421,109 @@ with F4's record), gave the first whole sign-off pass::
 F4b is not a rebuild from a clean checkout: its stages up to the route are
 F4's, at commit ``a10098f``, whose scripts for those stages equal those of
 ``67ff68f``.
+
+Run F5
+------
+
+Run F5 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
+of commit ``67ff68f`` (the port-register balance of the ECO stage) with an
+empty ``build/``, in 2 h 7 min, followed by ``signoff run
+signoff/melaleuca_ipt.toml --release``. Placement differed from F4's again
+(setup after the tree +5.9 ps against -18.7). Detailed routing ended with 0
+violations. The ECO stage's skew pass had little to do, and its hold pass
+stopped on one path whose cells were all at their slowest flavour already::
+
+   eco before SS: setup -12.7 ps, hold 18.4 ps
+   eco before FF: setup 165.2 ps, hold -4.8 ps
+   eco: port registers at SS: 573, largest offset -42.0 ps at u_lane1/u_stage2/q[176]$_DFF_P_/CLK, excess 2.3 ps
+   eco: skew clkbuf_1_1__f_u_lane1/u_stage4_copies/gen_group[3].gated_clk BUFx12f_ASAP7_75t_R, excess 2.3 ps to 0.3 ps
+   eco: setup _063716_ BUFx2_ASAP7_75t_L
+   eco: hold input68 BUFx4_ASAP7_75t_R
+   eco after SS: setup 5.0 ps, hold 18.4 ps
+   eco after FF: setup 165.2 ps, hold -1.6 ps
+
+Sign-off failed on that one endpoint, in both modes::
+
+   FAIL  slack        34 of 36 items passed, 260 s
+           fail hold/func/FF: -0.001388 ns (at least 0), scan_in[3] to u_rst_sync/reset$_DFF_P_/SI; 1 of 18717 endpoints miss, by 0.001388 ns in all
+           fail hold/shift/FF: -0.001388 ns (at least 0), scan_in[3] to u_rst_sync/reset$_DFF_P_/SI; 1 of 18717 endpoints miss, by 0.001388 ns in all
+   SIGNOFF FAIL melaleuca_ipt (not signed off): 26 passed; failed: slack
+
+   drop/VDD, drop/VSS      1.5054 %, 1.4007 % (at most 2.5), at clk_leaf_buffer_11 (38.0, 2.2)
+   port_skew/func/SS/clk   0.041005 ns (at most 0.04715), u_replay/vertex_z[7]$_DFF_P_/CLK
+   setup/func/SS           0.005024 ns, u_buf_b/fresh$_DFF_P_/QN to u_replay/u_check_data/q[110]$_DFF_P_/D
+   slew/func/TT            22.677 ps (at most 60)
+
+The path is the head of scan chain 3, the reset synchroniser's flop by the
+west pins, which F3 also left thinnest (+0.7 ps)::
+
+   198.3 v input external delay                    (the clock's mean arrival at FF)
+     0.7  scan_in[3] (in)
+    12.1  hold3591/Y (BUFx2_ASAP7_75t_R)
+    18.7  input68/Y (BUFx4_ASAP7_75t_R)
+    23.4  hold3592/Y (BUFx2_ASAP7_75t_R)
+     3.5  u_rst_sync/reset$_DFF_P_/SI           256.7 arrival
+   249.8  clock network delay at the flop, + 8.0 uncertainty + 0.2 hold   258.0 required   -1.4 slack
+
+Every data cell is RVT, the slowest flavour, so no flavour swap on the data
+side could add delay, and a new hold buffer needs a route, which this
+OpenROAD's detailed router does only for the whole block. The capturing
+flop's clock arrives 51.5 ps after the mean at FF, which is where the hold
+is lost. The ECO stage now turns to the capturing register's clock once the
+data cells are spent: a clock cell on its branch goes one flavour faster
+where hold gains 0.1 ps or more, setup keeps its floor, and the registers on
+port paths keep their excess and largest offset (commit ``9d301b4``). The
+first version read the path object after a swap had freed it and stopped
+with a signal 6 in ``sta::Properties::getProperty``; the stage now reads the
+path's pins before any swap.
+
+Run F5b is that ECO stage on F5's routed database, then the final stage and
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=6`` and the release run, in a
+clone of ``9d301b4`` holding a copy of F5's ``build/flow``::
+
+   eco: skew clkbuf_1_1__f_u_lane1/u_stage4_copies/gen_group[3].gated_clk BUFx12f_ASAP7_75t_R, excess 2.3 ps to 0.3 ps
+   eco: setup _063716_ BUFx2_ASAP7_75t_L
+   eco: hold input68 BUFx4_ASAP7_75t_R
+   eco: hold clk_leaf_buffer_2 BUFx12f_ASAP7_75t_SL, on the clock of u_rst_sync/reset$_DFF_P_/CLK
+   eco: hold clkbuf_2_0_0_clk_trunk_2_regs BUFx12f_ASAP7_75t_SL, on the clock of u_rst_sync/reset$_DFF_P_/CLK
+   eco: 0 cells added, 5 swapped to another flavour, 0 nets routed again, SLVT share 17.5%
+   eco after SS: setup 4.9 ps, hold 18.4 ps
+   eco after FF: setup 165.3 ps, hold 2.2 ps
+
+A trial of the same stage on the same database in a scratch folder an hour
+earlier also swapped ``_092534_`` for setup (6 swaps, the same slacks); the
+setup swaps of two sessions at the same thread count were not identical, and
+why was not found.
+
+The sign-off run of F5b (``--record``, which wrote ``runs/signoff.csv``)::
+
+   PASS  lvs          7 of 7 items passed, 309 s
+   PASS  slack        36 of 36 items passed, 398 s
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS           0.00492 ns, u_buf_b/fresh$_DFF_P_/QN to u_replay/u_check_data/q[110]$_DFF_P_/D
+   hold/func/FF            0.002158 ns, u_lane0/u_stage7/q[64]$_DFF_P_/QN to u_lane0/u_stage6/q[272]$_DFF_P_/SI
+   hold/func/TT, SS        0.009319 ns, 0.019666 ns
+   port_skew/func/SS/clk   0.041188 ns (at most 0.04715), u_replay/vertex_z[7]$_DFF_P_/CLK
+   port_skew/func/TT/clk   0.038062 ns;  FF 0.036021 ns
+   slew/func/TT            22.677 ps (at most 60)
+   slew/func/SS            0 pins over; worst _066368_/A2 0.2667 ns (at most 0.32)
+   drop/VDD, drop/VSS      1.5054 %, 1.4007 % (at most 2.5), at clk_leaf_buffer_11 (38.0, 2.2)
+
+============================= ============ ============ ============
+figure                        F4b          F5           F5b
+============================= ============ ============ ============
+setup at SS                   +1.9 ps      +5.0 ps      +4.9 ps
+hold at FF                    +4.6 ps      -1.4 ps      +2.2 ps
+port skew, clk at SS          27.5 ps      41.0 ps      41.2 ps
+clock-pin slew at TT          25.8 ps      22.7 ps      22.7 ps
+IR drop VDD, VSS              1.76, 1.91%  1.51, 1.40%  1.51, 1.40%
+power at TT                   34.35 mW     34.35 mW     34.36 mW
+placed cells                  78,383       78,108       78,108
+signal wire                   520,156 um   520,299 um   520,299 um
+============================= ============ ============ ============
+
+F5b is not a rebuild from an empty ``build/``: its stages up to the route
+are F5's, at commit ``67ff68f``, whose scripts for those stages equal those
+of ``9d301b4``. Port skew at SS (41.2 ps) is 6 ps inside its limit, and hold
+at FF 2.2 ps.

@@ -16,8 +16,9 @@ hold margin. From P7 on the outline is the fixed one of the specification,
 and R and E rows are timed on extracted parasitics at SS and FF. P7 to E3 and
 P8 to E4 are two whole runs of the flow from an empty ``build/``, the second
 (run F3) with the closure changes of ``closure.rst``; P9 to F4 is run F4,
-with the grid that feeds every rail end (commit ``a10098f``). R5's TNS was
-not kept.
+with the grid that feeds every rail end (commit ``a10098f``); P10 to F5 is
+run F5, a clean rebuild of commit ``67ff68f``. The TNS of R5 and R6 was not
+kept, and the ECO reruns F4b and F5b are in ``closure.rst``.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 run   RTL        stage reached      WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area um2   record
@@ -54,6 +55,12 @@ G5    7603fbc    global route       +1.8      0        +5.3      0              
 R5    7603fbc    routed             -10.6              +4.6      0          0     18,175     closure.rst
 E5    7603fbc    ECO                +2.1      0        +4.6      0          0     18,175     closure.rst
 F4    7603fbc    final, sign-off    +1.6      0        +4.6      0          0     18,175     closure.rst
+P10   7603fbc    placement, repair  +50.2     0                  not routed       17,072     closure.rst
+C6    7603fbc    clock tree, repair +5.9      0        +9.9      not routed       18,004     closure.rst
+G6    7603fbc    global route       +5.1      0        +6.1      0                18,157     closure.rst
+R6    7603fbc    routed             -12.7              -4.8      0          0     18,157     closure.rst
+E6    7603fbc    ECO                +5.0      0        -1.6      0          0     18,157     closure.rst
+F5    7603fbc    final, sign-off    +5.0      0        -1.4      0          0     18,157     closure.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
