@@ -527,3 +527,8 @@ F5b is not a rebuild from an empty ``build/``: its stages up to the route
 are F5's, at commit ``67ff68f``, whose scripts for those stages equal those
 of ``9d301b4``. Port skew at SS (41.2 ps) is 6 ps inside its limit, and hold
 at FF 2.2 ps.
+
+``make signoff`` of F5b exited 0: the own checks passed (idle patterns 1 in 16
+and 1 in 4 with identical counts 1125/12/96/1/0, latency 65, event 40) and
+every view was written and read back. ``signoff run --release`` on the same
+build then said ``SIGNOFF PASS melaleuca_ipt: 28 passed`` (``release.rst``).

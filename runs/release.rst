@@ -1,0 +1,143 @@
+Release 1.0
+===========
+
+Excerpts of the sign-off reports behind release 1.0 (commit ``9d301b4``).
+Each is the verdict lines of one ``signoff`` run, copied from its output;
+the whole reports were not committed. The runs are described in
+``closure.rst`` (Run F5).
+
+Run F5b, ``make signoff SIGNOFF_ARGS=--record NUM_CORES=6`` at ``9d301b4``
+on a copy of run F5's build (stages up to the route from F5, at ``67ff68f``,
+whose scripts for them equal ``9d301b4``'s); the sign-off run of
+``build/signoff/full``::
+
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 30 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  crossings    7 of 7 items passed, 97 s
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  lvs          7 of 7 items passed, 309 s
+   PASS  electrical   13 of 13 items passed, 395 s
+   PASS  parasitics   3 of 3 items passed, 397 s
+   PASS  corners      11 of 11 items passed, 398 s
+   PASS  slack        36 of 36 items passed, 398 s
+   PASS  gatesim      24 of 24 items passed, 436 s
+   PASS  power        4 of 4 items passed, 460 s
+   PASS  macros       15 of 15 items passed, 530 s
+   PASS  mutants      2 of 2 items passed, 572 s
+   PASS  drc          3 of 3 items passed, 587 s
+   PASS  rtl          7 of 7 items passed, 593 s
+   PASS  ir           2 of 2 items passed, 610 s
+   PASS  constrained  19 of 19 items passed, 659 s
+   PASS  exceptions   3 of 3 items passed, 659 s
+   PASS  clocks       16 of 16 items passed, 659 s
+   PASS  sdc          21 of 21 items passed, 659 s
+   PASS  routing      6 of 6 items passed, 672 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks and ``make views`` then passed (``make signoff``
+exited 0)::
+
+   idle 1 in 16: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   idle 1 in 4: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   check_lef: build/views/melaleuca_ipt.lef melaleuca_ipt 202.824 x 162.27 um, 375 signal pins on their edges on M4,M5, VDD and VSS on M9, obstructions on M1,M2,M3,M4,M5,M6,M7,M8
+   check_gds: build/views/melaleuca_ipt.gds top cell melaleuca_ipt, 193 cells, box (0,0;202.824,162.27) equals the die
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_func.sdc, setup 4.9 ps, hold 18.4 ps
+   views: build/views written and read back from build/flow/final.odb
+
+Run F5b, ``signoff run signoff/melaleuca_ipt.toml --release --out
+build/signoff/release`` right after, on the same build::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  crossings    7 of 7 items passed, 74 s
+   PASS  bench        16 of 16 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 79 s
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  mutants      2 of 2 items passed, 130 s
+   PASS  macros       15 of 15 items passed, 168 s
+   PASS  lvs          7 of 7 items passed, 198 s
+   PASS  electrical   13 of 13 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 227 s
+   PASS  corners      11 of 11 items passed, 228 s
+   PASS  slack        36 of 36 items passed, 229 s
+   PASS  gatesim      24 of 24 items passed, 257 s
+   PASS  power        4 of 4 items passed, 271 s
+   PASS  ir           2 of 2 items passed, 399 s
+   PASS  drc          3 of 3 items passed, 417 s
+   PASS  rtl          7 of 7 items passed, 455 s
+   PASS  constrained  19 of 19 items passed, 489 s
+   PASS  exceptions   3 of 3 items passed, 490 s
+   PASS  clocks       16 of 16 items passed, 490 s
+   PASS  sdc          21 of 21 items passed, 490 s
+   PASS  routing      6 of 6 items passed, 497 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Run F5, the clean rebuild of commit ``67ff68f`` from an empty ``build/``,
+``signoff run signoff/melaleuca_ipt.toml --release``, which failed on the
+hold item that ``9d301b4`` then mended in the ECO stage::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         (reason left out: it names a folder outside the project)
+   PASS  size         2 of 2 items passed, 28 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  crossings    7 of 7 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  coverage     3 of 3 items passed, 107 s
+   PASS  mutants      2 of 2 items passed, 156 s
+   PASS  grid         7 of 7 items passed, 178 s
+   PASS  lvs          7 of 7 items passed, 236 s
+   PASS  parasitics   3 of 3 items passed, 275 s
+   PASS  electrical   13 of 13 items passed, 275 s
+   FAIL  slack        34 of 36 items passed, 277 s
+           fail hold/func/FF: -0.001388 ns (at least 0), scan_in[3] to u_rst_sync/reset$_DFF_P_/SI; 1 of 18717 endpoints miss, by 0.001388 ns in all
+           fail hold/shift/FF: -0.001388 ns (at least 0), scan_in[3] to u_rst_sync/reset$_DFF_P_/SI; 1 of 18717 endpoints miss, by 0.001388 ns in all
+   PASS  corners      11 of 11 items passed, 277 s
+   PASS  macros       15 of 15 items passed, 313 s
+   PASS  gatesim      24 of 24 items passed, 319 s
+   PASS  power        4 of 4 items passed, 382 s
+   PASS  rtl          7 of 7 items passed, 458 s
+   PASS  drc          3 of 3 items passed, 626 s
+   PASS  ir           2 of 2 items passed, 645 s
+   PASS  routing      6 of 6 items passed, 680 s
+   PASS  exceptions   3 of 3 items passed, 693 s
+   PASS  constrained  19 of 19 items passed, 693 s
+   PASS  clocks       16 of 16 items passed, 693 s
+   PASS  sdc          21 of 21 items passed, 694 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL melaleuca_ipt (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable in these runs because they ran in clones outside
+the project's usual folder, where the locked files the check compares with
+are not present; the project's copy of the limits is unchanged.
