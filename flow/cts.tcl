@@ -315,6 +315,8 @@ report_clock_latency
 
 # repair, with scan enable free as in placement; setup at the slow corner, hold at both
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# the fanout limit of placement (flow/place.tcl)
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement

@@ -4,6 +4,11 @@ source flow/parasitics.tcl
 read_sdc constraints/func.sdc
 # the flow leaves scan enable free, so its net is buffered and shift paths are repaired with the rest
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# at most 32 loads a net in the flow's repair (signoff sets no fanout limit): the scan-enable
+# buffers built without one drove about 78 scan inputs each, and extraction gave those nets twice
+# the estimated slew degradation at their far pins (run F6: 171 ps at global route, 329 ps
+# extracted at FF), more than the slew margin of global routing allows for
+set_max_fanout 32 [current_design]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 estimate_parasitics -placement
 
