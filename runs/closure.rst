@@ -532,3 +532,77 @@ at FF 2.2 ps.
 and 1 in 4 with identical counts 1125/12/96/1/0, latency 65, event 40) and
 every view was written and read back. ``signoff run --release`` on the same
 build then said ``SIGNOFF PASS melaleuca_ipt: 28 passed`` (``release.rst``).
+
+Run F6
+------
+
+Run F6 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
+of commit ``6e78ae3`` (whose flow equals that of ``9d301b4``) with an empty
+``build/``, in about 2 h 10 min. Synthesis gave F5's netlist bit for bit
+(the same SHA-1 of ``1_synth.v``), but global placement did not, and setup
+after the tree was -15.8 ps against F5's +5.9. Global routing ended at setup
++5.4 ps and hold +6.1 ps, detailed routing with 0 violations. The ECO
+stage::
+
+   eco before SS: setup 1.6 ps, hold 17.1 ps
+   eco before FF: setup 159.7 ps, hold 3.3 ps
+   eco: port registers at SS: 572, largest offset -56.7 ps at u_lane1/u_stage5/q[413]$_DFF_P_/CLK, excess 50.1 ps
+   eco: port registers at SS: largest offset -39.5 ps at u_lane1/u_stage3/q[149]$_DFF_P_/CLK, excess 0.0 ps over 40.0 ps
+   eco: 0 cells added, 9 swapped to another flavour, 0 nets routed again, SLVT share 17.6%
+   eco after SS: setup 2.2 ps, hold 17.1 ps
+   eco after FF: setup 159.7 ps, hold 3.3 ps
+
+Sign-off failed one class, slew at FF, in both modes::
+
+   FAIL  electrical   11 of 13 items passed, 361 s
+           fail slew/func/FF: 22 pins over; worst u_lane1/u_stage1/q[38]$_DFF_P_/SE 0.3289 ns (at most 0.32), u_lane1/u_stage1/q[33]$_DFF_P_/SE 0.3288 ns (at most 0.32)
+           fail slew/shift/FF: 22 pins over; worst u_lane1/u_stage1/q[38]$_DFF_P_/SE 0.3289 ns (at most 0.32), u_lane1/u_stage1/q[33]$_DFF_P_/SE 0.3288 ns (at most 0.32)
+   SIGNOFF FAIL melaleuca_ipt (not signed off): 26 passed; failed: electrical
+
+   setup/func/SS           0.001243 ns, trk_data[31] to u_link/word_data[31]$_DFF_P_/D
+   hold/func/FF            0.003258 ns, u_lane1/u_stage7/q[0]$_DFF_P_/QN to u_table_port/lr_ce[0]$_SDFF_PP0_/SI
+   port_skew/func/SS/clk   0.040576 ns (at most 0.04715), u_link/word_data[42]$_DFF_P_/CLK
+   slew/func/SS, TT        worst u_lane1/u_stage1/q[38]$_DFF_P_/SE 0.3108 ns, 0.3128 ns (at most 0.32)
+   drop/VDD, drop/VSS      1.6391 %, 1.534 % (at most 2.5)
+
+The own checks of F6 passed (idle patterns 1 in 16 and 1 in 4 with counts
+1125/12/96/1/0, latency 65, event 40), and every view was written and read
+back. ``signoff run --release`` was not run on F6.
+
+All 22 pins are scan-enable inputs. The worst is a load of ``net1340``, one
+of the nets of the scan-enable tree that the repair of placement built to
+the slew and capacitance limits alone; no fanout limit was set, and signoff
+sets none. The path from the port, extracted, at FF (``report_checks
+-unconstrained`` with scan enable free)::
+
+   Fanout   Cap    Slew   Delay    Time
+     51    76.07   24.89   32.60  198.42 v wire8445/Y (BUFx24_ASAP7_75t_R)
+                  124.66   40.98  239.40 v wire1356/A (BUFx24_ASAP7_75t_R)
+     78   107.57   18.13   48.49  287.89 v wire1356/Y (BUFx24_ASAP7_75t_R)
+                  328.72  109.38  397.27 v u_lane1/u_stage1/q[38]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+
+The driver's own slew is 18 ps; the rest is the wire to 78 loads (about
+85 um of M2 to M4 and 183 vias). On the global-route estimate of the same
+net the far pin read 171.3 ps, so extraction gave 1.92 times the estimate.
+The slew margin of global routing was set from the ratio at driver pins
+(at most 1.43 in run R3, section Slew at SS), which these nets do not show.
+In F5b the same class was already the worst slew at FF (0.261 ns,
+``u_lane0/u_stage4_copies/q[33]$_DFF_P_/SE``). On F6's final database 135
+nets have more than 32 loads, each driven by a buffer of that repair
+(``wire*`` or ``load_slew*``); the largest other net has 31.
+
+A flavour swap does not change a wire's resistance, and a buffer on a routed
+database needs a detailed route, which this OpenROAD runs for the whole
+block; so the fix goes where the nets are made. Commit ``f5361a6`` sets
+``set_max_fanout 32`` for the repairs of placement, of the tree stage and
+of global routing (only the flow's repair reads it). With 32 loads a net's
+wire and its load both fall to about 40% of a 78-load net's. In run F7's
+placement the repair inserted 1,850 buffers in 362 nets, against 1,137 in
+371 in F5, with setup after placement unchanged (+50.1 ps against +50.2).
+
+The same commit repairs a second round at global routing. In F5 the first
+round ended at hold +12.0 ps, and the estimate after re-routing the moved
+cells read +6.1 ps. The stage with a second round, run on F5's clock-tree
+database in a scratch folder at 4 threads (its first round gave F5's
+figures to the picosecond), ended at setup +8.1 ps and hold +12.0 ps for 25
+more hold buffers.

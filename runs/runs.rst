@@ -17,8 +17,10 @@ and R and E rows are timed on extracted parasitics at SS and FF. P7 to E3 and
 P8 to E4 are two whole runs of the flow from an empty ``build/``, the second
 (run F3) with the closure changes of ``closure.rst``; P9 to F4 is run F4,
 with the grid that feeds every rail end (commit ``a10098f``); P10 to F5 is
-run F5, a clean rebuild of commit ``67ff68f``. The TNS of R5 and R6 was not
-kept, and the ECO reruns F4b and F5b are in ``closure.rst``.
+run F5, a clean rebuild of commit ``67ff68f``; P11 to F6 is run F6, a clean
+rebuild of commit ``6e78ae3`` (slew at FF failed on scan-enable nets). The TNS
+of R5 to R7 was not kept, and the ECO reruns F4b and F5b are in
+``closure.rst``.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 run   RTL        stage reached      WNS (ps)  TNS (ps) hold (ps) overflow   DRC   area um2   record
@@ -61,6 +63,12 @@ G6    7603fbc    global route       +5.1      0        +6.1      0              
 R6    7603fbc    routed             -12.7              -4.8      0          0     18,157     closure.rst
 E6    7603fbc    ECO                +5.0      0        -1.6      0          0     18,157     closure.rst
 F5    7603fbc    final, sign-off    +5.0      0        -1.4      0          0     18,157     closure.rst
+P11   7603fbc    placement, repair  +54.6     0                  not routed       17,067     closure.rst
+C7    7603fbc    clock tree, repair -15.8     -31      +7.1      not routed       18,031     closure.rst
+G7    7603fbc    global route       +5.4      0        +6.1      0                18,167     closure.rst
+R7    7603fbc    routed             +1.6               +3.3      0          0     18,167     closure.rst
+E7    7603fbc    ECO                +2.2      0        +3.3      0          0     18,167     closure.rst
+F6    7603fbc    final, sign-off    +1.2      0        +3.3      0          0     18,167     closure.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
