@@ -93,7 +93,10 @@ holds the pins and nothing else. The die is therefore 202.824 x 162.270 um
 Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart,
 in the order listed below. The spans follow from the macro positions in the
 floorplan script, 3 um clear of the macro beside each end, and are given for
-the block placed in R0. The LEF gives the exact pin shapes.
+the block placed in R0. The LEF gives the exact pin shapes. Within a group
+the bits do not stand in index order, and their order differs from one build
+to the next (*Closure of the frozen RTL*, Pin order and rebuilds): take every
+pin position from the LEF of the build whose GDS the top uses.
 
 ====== ===== ===================================================== ====== ==============================
 edge   layer ports                                                 pins   span (um, from the die's

@@ -606,3 +606,25 @@ cells read +6.1 ps. The stage with a second round, run on F5's clock-tree
 database in a scratch folder at 4 threads (its first round gave F5's
 figures to the picosecond), ended at setup +8.1 ps and hold +12.0 ps for 25
 more hold buffers.
+
+Pin order and rebuilds
+----------------------
+
+F6 and F5 started from the same netlist and differed from the floorplan on.
+Their floorplan databases, written out as DEF, differ in 109 pin
+positions: the bits of each pin group stand in another order in each build,
+and in neither in index order (``ahb_addr[0]`` to ``[15]`` at x = 100.956,
+101.436, 101.724, ... um in F5). The cause is in ``flow/floorplan.tcl``:
+the procedure ``ports`` sorts the port objects that ``get_ports`` returns,
+whose names are handles made from memory addresses, not the ports' names,
+and ``set_io_pin_constraint -order`` places the pins in that list's order.
+The floorplan stage of the current flow, run twice in one folder on F7's
+netlist, gave two different databases (SHA-1 ``ee074c91d76d`` and
+``1c855e79241a``); with the sort on the names it gave the same database
+twice (``22905951ab78``) and the bits in index order (``ahb_addr[0]`` to
+``[15]`` at x = 100.764 to 102.204 um in steps of 0.096 um).
+
+The fix moves every pin within its group and so needs a whole run of its
+own; it is not in the flow of release 1.0 (see the README's status). Until
+it is, each rebuild places the pins of a group in its own order, so the
+LEF abstract of one build holds only for that build's GDS.
