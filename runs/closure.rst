@@ -624,6 +624,9 @@ netlist, gave two different databases (SHA-1 ``ee074c91d76d`` and
 twice (``22905951ab78``) and the bits in index order (``ahb_addr[0]`` to
 ``[15]`` at x = 100.764 to 102.204 um in steps of 0.096 um).
 
+The flow of ``f5361a6`` with that one change, run through global routing
+at 4 threads in a scratch folder on F7's netlist, ended with no overflow,
+setup +6.6 ps and hold +12.0 ps at global route (F7: +9.9 and +12.0).
 The fix moves every pin within its group and so needs a whole run of its
 own; it is not in the flow of release 1.0 (see the README's status). Until
 it is, each rebuild places the pins of a group in its own order, so the
