@@ -206,8 +206,9 @@ for {set attempt 0} {$attempt < 100} {incr attempt} {
   if {$path eq "" || [get_property $path slack] >= $setup_margin || [slvt_share] > 0.25} break
   set hold_floor [expr {min([sta::worst_slack -min], 0.0) - 0.5}]
   set fixed 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
+  # as in the hold loop below, the path's pins are read before any swap frees the path
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [$pin instance] eq ""} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {![swappable $inst] || ![swap_flavour [$pin instance] 1]} continue
