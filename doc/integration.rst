@@ -11,10 +11,10 @@ their behaviour are given in :doc:`interface`, and the function in
 Unless a figure names another run, it comes from run F2 (commit ``5ade2f0``,
 RTL ``7603fbc``), recorded in *Full sign-off run on the routed block*. Run
 F3 (*Closure of the frozen RTL*) built the fixed outline given below and
-supersedes F2 where this page names it. Run F5b (*Closure of the frozen
-RTL*, Run F5) is the signed-off database of release 1.0: ``SIGNOFF PASS`` in
-every group. Where this page gives an F5b figure, it replaces the earlier
-ones.
+supersedes F2 where this page names it. Run F7 (*Closure of the frozen
+RTL*, Run F7; commit ``963bd05``) is the signed-off database of release 1.0:
+``SIGNOFF PASS`` in every group. Where this page gives an F7 figure, it
+replaces the earlier ones.
 
 Views
 -----
@@ -159,15 +159,15 @@ Static IR drop
 The specification limits the static IR drop to 2.5% on each rail, from the
 supply to the cells. The block's own drop is measured at TT (0.7 V) from its
 M9 pins to its cells, with every M9 pin shape held at the supply, the
-workload's activity (34.36 mW in all in F5b) and each SRAM taken at 1.5 mW. Drops at
+workload's activity (34.63 mW in all in F7) and each SRAM taken at 1.5 mW. Drops at
 the two levels add, so the top's grid may drop only the remainder between
 its supply and the block's M9 pins.
 
 ===== ======================= =========================== ======
 rail  inside the block        left to the top (of 2.5%)   run
 ===== ======================= =========================== ======
-VSS   1.40% (9.8 mV)          1.10% (about 7.7 mV)        F5b
-VDD   1.51% (10.5 mV)         0.99% (about 6.9 mV)        F5b
+VSS   1.75% (12.2 mV)         0.75% (about 5.3 mV)        F7
+VDD   1.78% (12.4 mV)         0.72% (about 5.1 mV)        F7
 ===== ======================= =========================== ======
 
 A strap that the top leaves unconnected, or feeds from one end only, raises
@@ -427,9 +427,9 @@ The following figures and views rest on an estimate.
   the kit's models are stubs or OR their writes.
 * The insertion delays of run C2 quoted above were measured on the placed
   database with estimated wires.
-* Hold inside the block is thin at FF: +2.2 ps in F5b (+9.3 at TT, +19.7 at
-  SS), and the ECO stage made its last margin by swapping two clock buffers
-  of the reset synchroniser's branch to SLVT. Timed alone, with the
+* Hold inside the block is thin at FF: +4.1 ps in F7 (+11.0 at TT, +18.5
+  at SS), and setup at SS is +2.0 ps, which the ECO stage reached by 8
+  flavour swaps from -23.7 ps on extraction. Timed alone, with the
   Liberty's port figures, the top sees none of that margin's inside paths;
   a flat timing run of the top with the block's netlist and SPEF shows
   whether the top's own clock and extraction take it below zero.

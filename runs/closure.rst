@@ -631,3 +631,81 @@ The fix moves every pin within its group and so needs a whole run of its
 own; it is not in the flow of release 1.0 (see the README's status). Until
 it is, each rebuild places the pins of a group in its own order, so the
 LEF abstract of one build holds only for that build's GDS.
+
+Run F7
+------
+
+Run F7 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
+of commit ``f5361a6`` (the fanout limit and the second repair round of Run
+F6) with an empty ``build/``. Placement inserted 1,850 repair buffers and
+kept setup at +50.1 ps. The second round at global routing was needed: the
+first ended at hold +12.0 ps, the re-routed estimate read -0.3 ps, and the
+second round took it back to +12.0 ps with 16 buffers (setup +9.9 ps, no
+overflow). After it no net had more than 24 loads, and the worst
+scan-enable pin read 107.9 ps at FF on the global-route estimate (F6:
+171.3 ps). Detailed routing ended with 0 violations after 1 h 29 min.
+
+The ECO stage then stopped::
+
+   eco: port registers at SS: largest offset -39.1 ps at u_link/u_held/q[114]$_DFF_P_/CLK, excess 0.0 ps over 40.0 ps
+   Signal 11 received
+    2# sta::PathExpanded::expand(sta::Path const*, bool) in /usr/local/bin/openroad.bin
+    4# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
+
+Its setup loop read the points of the worst path one by one while swapping
+cells, and a swap frees the path object; the hold loop had been given the
+same fix in ``9d301b4`` (Run F5), and F3 to F6 had needed too few setup swaps
+to meet it. Commit ``963bd05`` reads the path's pins before any swap. With
+it, ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` and then ``signoff run
+--release`` ran in the same clone at ``963bd05``: every stage up to the
+route is F7's from the empty ``build/``, whose scripts equal those of
+``963bd05``, and the ECO, final, sign-off, own checks and views were made
+anew. The ECO stage::
+
+   eco before SS: setup -23.7 ps, hold 17.9 ps
+   eco before FF: setup 155.7 ps, hold 4.1 ps
+   eco: port registers at SS: 572, largest offset -63.9 ps at u_lane1/u_stage2/q[114]$_DFF_P_/CLK, excess 95.0 ps
+   eco: port registers at SS: largest offset -39.1 ps at u_link/u_held/q[114]$_DFF_P_/CLK, excess 0.0 ps over 40.0 ps
+   eco: 0 cells added, 20 swapped to another flavour, 0 nets routed again, SLVT share 17.4%
+   eco after SS: setup 2.0 ps, hold 17.9 ps
+   eco after FF: setup 157.7 ps, hold 4.1 ps
+
+Setup fell from +9.9 ps at global route to -23.7 ps on extraction, the
+largest such gap of these runs (F5: +5.1 to -12.7); 8 setup swaps and 12
+skew swaps on the clock branches of port registers mended it and the port
+skew. The sign-off run (``--record``, which wrote ``runs/signoff.csv``)::
+
+   PASS  electrical   13 of 13 items passed, 246 s
+   PASS  slack        36 of 36 items passed, 249 s
+   PASS  ir           2 of 2 items passed, 394 s
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS           0.002036 ns, u_buf_b/fresh$_DFF_P_/QN to u_replay/u_check_data/q[119]$_DFF_P_/D
+   hold/func/FF            0.00408 ns, u_lane0/u_stage6/q[185]$_DFF_P_/QN to u_lane0/u_stage6/q[145]$_DFF_P_/SI
+   hold/func/TT, SS        0.011005 ns, 0.018549 ns
+   port_skew/func/SS/clk   0.034672 ns (at most 0.04715), u_replay/vertex_tag[2]$_DFF_P_/CLK
+   port_skew/func/SS/hclk  0.0075317 ns (at most 0.2)
+   slew/func/TT            24.931 ps (at most 60), u_lane1/u_stage5/q[383]$_DFF_P_/CLK
+   slew/func/SS            0 pins over; worst _070843_/A1 0.251 ns (at most 0.32)
+   slew/func/FF            0 pins over; worst u_table_port/u_shadow/q[52]$_DFF_P_/SI 0.1673 ns (at most 0.32)
+   drop/VDD, drop/VSS      1.778 %, 1.749 % (at most 2.5), at clkbuf_2_3_0_clk_trunk_2_regs (121.5, 99.09)
+
+============================= ============ ============ ============
+figure                        F5b          F6           F7
+============================= ============ ============ ============
+setup at SS                   +4.9 ps      +1.2 ps      +2.0 ps
+hold at FF                    +2.2 ps      +3.3 ps      +4.1 ps
+port skew, clk at SS          41.2 ps      40.6 ps      34.7 ps
+clock-pin slew at TT          22.7 ps      20.8 ps      24.9 ps
+slew at FF, worst pin         261.0 ps     328.9 ps     167.3 ps
+slew at SS, worst pin         266.7 ps     310.8 ps     251.0 ps
+IR drop VDD, VSS              1.51, 1.40%  1.64, 1.53%  1.78, 1.75%
+power at TT                   34.36 mW     34.41 mW     34.63 mW
+placed cells                  78,108                    79,352
+signal wire                   520,299 um   520,290 um   525,460 um
+============================= ============ ============ ============
+
+The own checks of F7 passed (SLVT 17.4%, idle patterns 1 in 16 and 1 in 4
+with identical counts 1125/12/96/1/0, latency 65, event 40), and ``make
+unit-size`` counted 79,352 placed cells. The scan-enable nets, which set
+the worst slew of F5b and failed F6, are no longer the worst at any corner.

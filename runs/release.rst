@@ -1,10 +1,116 @@
 Release 1.0
 ===========
 
-Excerpts of the sign-off reports behind release 1.0 (commit ``9d301b4``).
+Excerpts of the sign-off reports behind release 1.0 (commit ``963bd05``).
 Each is the verdict lines of one ``signoff`` run, copied from its output;
 the whole reports were not committed. The runs are described in
-``closure.rst`` (Run F5).
+``closure.rst`` (Run F6 and Run F7).
+
+Run F7: ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
+of commit ``f5361a6`` with an empty ``build/`` built every stage to the
+route; its ECO stage stopped with a signal 11, and ``make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8`` at ``963bd05`` in the same clone (which
+changed only that stage) made the ECO, final, sign-off, own checks and
+views. The sign-off run of ``build/signoff/full``::
+
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  grid         7 of 7 items passed, 59 s
+   PASS  bench        16 of 16 items passed, 73 s
+   PASS  crossings    7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 147 s
+   PASS  lvs          7 of 7 items passed, 204 s
+   PASS  electrical   13 of 13 items passed, 246 s
+   PASS  parasitics   3 of 3 items passed, 247 s
+   PASS  corners      11 of 11 items passed, 249 s
+   PASS  slack        36 of 36 items passed, 249 s
+   PASS  gatesim      24 of 24 items passed, 259 s
+   PASS  macros       15 of 15 items passed, 262 s
+   PASS  power        4 of 4 items passed, 272 s
+   PASS  ir           2 of 2 items passed, 394 s
+   PASS  rtl          7 of 7 items passed, 398 s
+   PASS  drc          3 of 3 items passed, 428 s
+   PASS  routing      6 of 6 items passed, 479 s
+   PASS  constrained  19 of 19 items passed, 533 s
+   PASS  exceptions   3 of 3 items passed, 534 s
+   PASS  clocks       16 of 16 items passed, 534 s
+   PASS  sdc          21 of 21 items passed, 534 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks and ``make views`` then passed (``make signoff``
+exited 0)::
+
+   idle 1 in 16: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   idle 1 in 4: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   check_lef: build/views/melaleuca_ipt.lef melaleuca_ipt 202.824 x 162.27 um, 375 signal pins on their edges on M4,M5, VDD and VSS on M9, obstructions on M1,M2,M3,M4,M5,M6,M7,M8
+   check_gds: build/views/melaleuca_ipt.gds top cell melaleuca_ipt, 193 cells, box (0,0;202.824,162.27) equals the die
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_func.sdc, setup 2.0 ps, hold 17.9 ps
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_shift.sdc, setup 724.3 ps, hold 21.2 ps
+   views: build/views written and read back from build/flow/final.odb
+
+Run F7, ``signoff run signoff/melaleuca_ipt.toml --release --out
+build/signoff/release`` right after, on the same build::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  placement    4 of 4 items passed, 48 s
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  bench        16 of 16 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 113 s
+   PASS  mutants      2 of 2 items passed, 164 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  crossings    7 of 7 items passed, 204 s
+   PASS  macros       15 of 15 items passed, 243 s
+   PASS  gatesim      24 of 24 items passed, 268 s
+   PASS  electrical   13 of 13 items passed, 286 s
+   PASS  parasitics   3 of 3 items passed, 290 s
+   PASS  slack        36 of 36 items passed, 293 s
+   PASS  corners      11 of 11 items passed, 293 s
+   PASS  lvs          7 of 7 items passed, 296 s
+   PASS  power        4 of 4 items passed, 386 s
+   PASS  ir           2 of 2 items passed, 528 s
+   PASS  drc          3 of 3 items passed, 563 s
+   PASS  constrained  19 of 19 items passed, 586 s
+   PASS  clocks       16 of 16 items passed, 586 s
+   PASS  routing      6 of 6 items passed, 586 s
+   PASS  exceptions   3 of 3 items passed, 586 s
+   PASS  sdc          21 of 21 items passed, 587 s
+   PASS  rtl          7 of 7 items passed, 606 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Run F6, ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
+of commit ``6e78ae3`` (the flow of ``9d301b4``, the release candidate
+before ``963bd05``) with an empty ``build/``; the failing group and the
+verdict of its sign-off run (``--release`` was not run on it)::
+
+   FAIL  electrical   11 of 13 items passed, 361 s
+           fail slew/func/FF: 22 pins over; worst u_lane1/u_stage1/q[38]$_DFF_P_/SE 0.3289 ns (at most 0.32), u_lane1/u_stage1/q[33]$_DFF_P_/SE 0.3288 ns (at most 0.32)
+           fail slew/shift/FF: 22 pins over; worst u_lane1/u_stage1/q[38]$_DFF_P_/SE 0.3289 ns (at most 0.32), u_lane1/u_stage1/q[33]$_DFF_P_/SE 0.3288 ns (at most 0.32)
+   SIGNOFF FAIL melaleuca_ipt (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The earlier candidate, commit ``9d301b4``
+-----------------------------------------
 
 Run F5b, ``make signoff SIGNOFF_ARGS=--record NUM_CORES=6`` at ``9d301b4``
 on a copy of run F5's build (stages up to the route from F5, at ``67ff68f``,

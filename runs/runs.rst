@@ -18,8 +18,10 @@ P8 to E4 are two whole runs of the flow from an empty ``build/``, the second
 (run F3) with the closure changes of ``closure.rst``; P9 to F4 is run F4,
 with the grid that feeds every rail end (commit ``a10098f``); P10 to F5 is
 run F5, a clean rebuild of commit ``67ff68f``; P11 to F6 is run F6, a clean
-rebuild of commit ``6e78ae3`` (slew at FF failed on scan-enable nets). The TNS
-of R5 to R7 was not kept, and the ECO reruns F4b and F5b are in
+rebuild of commit ``6e78ae3`` (slew at FF failed on scan-enable nets); P12 to
+F7 is run F7, a clean rebuild of commit ``f5361a6`` through the route, with
+the ECO stage and what follows at ``963bd05``. The TNS of R5 to R8 was not
+kept, and the ECO reruns F4b and F5b are in
 ``closure.rst``.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
@@ -69,6 +71,12 @@ G7    7603fbc    global route       +5.4      0        +6.1      0              
 R7    7603fbc    routed             +1.6               +3.3      0          0     18,167     closure.rst
 E7    7603fbc    ECO                +2.2      0        +3.3      0          0     18,167     closure.rst
 F6    7603fbc    final, sign-off    +1.2      0        +3.3      0          0     18,167     closure.rst
+P12   7603fbc    placement, repair  +50.1     0                  not routed       17,185     closure.rst
+C8    7603fbc    clock tree, repair -8.1      -50      +6.6      not routed       18,179     closure.rst
+G8    7603fbc    global route       +9.9      0        +12.0     0                18,303     closure.rst
+R8    7603fbc    routed             -23.7              +4.1      0          0     18,303     closure.rst
+E8    7603fbc    ECO                +2.0      0        +4.1      0          0     18,303     closure.rst
+F7    7603fbc    final, sign-off    +2.0      0        +4.1      0          0     18,303     closure.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
@@ -78,5 +86,5 @@ F6    7603fbc    final, sign-off    +1.2      0        +3.3      0          0   
 
 .. figure:: layout.png
 
-   Run F3, the final database: macros named and standard cells coloured by
+   Run F7, the final database: macros named and standard cells coloured by
    unit (``make image-final``).
