@@ -161,9 +161,9 @@ proc box_of {name} {
 proc ports {patterns} {
   set names {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend names [get_name $port]
-    }
+    # Sort the names, not the port objects: the objects are address handles,
+    # so sorting them gives an order that changes from one session to the next.
+    lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
   }
   return $names
 }

@@ -377,6 +377,24 @@ def check_placed(facts, failures):
             if not low < centre < high:
                 failures.append(f"port {port} lies outside its span beside the macros")
 
+    # within a bus the bits follow their index along the edge: x rises on the
+    # north and south edges, y on the west and east edges
+    buses = {}
+    for port, data in facts["ports"].items():
+        match = re.match(r"^(.*)\[(\d+)\]$", port)
+        if match and data["sig"] not in ("POWER", "GROUND") and len(data["shapes"]) == 1:
+            layer, left, bottom, right, top = data["shapes"][0]
+            along = (bottom + top) / 2 if layer == "M4" else (left + right) / 2
+            buses.setdefault(match.group(1), []).append((int(match.group(2)), along))
+    out_of_order = []
+    for bus, bits in sorted(buses.items()):
+        places = [along for _, along in sorted(bits)]
+        if any(b <= a for a, b in zip(places, places[1:])):
+            out_of_order.append(bus)
+    print(f"pins: {len(buses)} buses, {len(buses) - len(out_of_order)} with their bits in index order")
+    for bus in out_of_order:
+        failures.append(f"bus {bus} does not have its bits in index order along its edge")
+
 
 def check_scan(facts, failures):
     flops = facts["flops"]
