@@ -202,12 +202,15 @@ foreach entry [lrange $offsets 0 4] { puts [format "eco:   %+7.1f ps  %s" [linde
 # setup to its 2 ps margin: a cell of the worst path goes one flavour faster while hold stays above
 # what it is or 0, less 0.5 ps for the ripple of the cell's new pin load, and SLVT stays within 25%
 for {set attempt 0} {$attempt < 100} {incr attempt} {
+  # a path object lasts only until the next timing query or swap, so its slack and pins are read
+  # before anything else asks the timer
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq "" || [get_property $path slack] >= $setup_margin || [slvt_share] > 0.25} break
+  if {$path eq ""} break
+  set slack [get_property $path slack]
+  set pins [lmap point [get_property $path points] { get_property $point pin }]
+  if {$slack >= $setup_margin || [slvt_share] > 0.25} break
   set hold_floor [expr {min([sta::worst_slack -min], 0.0) - 0.5}]
   set fixed 0
-  # as in the hold loop below, the path's pins are read before any swap frees the path
-  set pins [lmap point [get_property $path points] { get_property $point pin }]
   foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [$pin instance] eq ""} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
@@ -225,13 +228,15 @@ for {set attempt 0} {$attempt < 100} {incr attempt} {
 # hold at both corners: a cell of the worst path goes one flavour slower while setup stays above what
 # it is or its 2 ps margin, less 0.5 ps
 for {set attempt 0} {$attempt < 100} {incr attempt} {
+  # as in the setup loop, the path's slack, endpoint and pins are read before any other timing query
   set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq "" || [get_property $path slack] >= $hold_margin} break
-  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin) - 0.5}]
-  set fixed 0
-  # the path's object lasts only until the next swap, so its pins are read first
+  if {$path eq ""} break
+  set slack [get_property $path slack]
   set endpoint [get_property $path endpoint]
   set pins [lmap point [get_property $path points] { get_property $point pin }]
+  if {$slack >= $hold_margin} break
+  set setup_floor [expr {min([sta::worst_slack -max], $setup_margin) - 0.5}]
+  set fixed 0
   foreach pin $pins {
     if {[get_property $pin direction] ne "output" || [$pin instance] eq ""} continue
     set inst [sta::sta_to_db_inst [$pin instance]]
