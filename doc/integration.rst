@@ -13,8 +13,10 @@ RTL ``7603fbc``), recorded in *Full sign-off run on the routed block*. Run
 F3 (*Closure of the frozen RTL*) built the fixed outline given below and
 supersedes F2 where this page names it. Run F7 (*Closure of the frozen
 RTL*, Run F7; commit ``963bd05``) is the signed-off database of release 1.0:
-``SIGNOFF PASS`` in every group. Where this page gives an F7 figure, it
-replaces the earlier ones.
+``SIGNOFF PASS`` in every group. Run F8 (*Closure of the frozen RTL*, Run
+F8; commit ``32e1b0d``) is the latest signed-off database, the first with
+every bus's pins in index order. Where this page gives an F7 or F8 figure,
+it replaces the earlier ones.
 
 Views
 -----
@@ -94,9 +96,12 @@ Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart,
 in the order listed below. The spans follow from the macro positions in the
 floorplan script, 3 um clear of the macro beside each end, and are given for
 the block placed in R0. The LEF gives the exact pin shapes. Within a group
-the bits do not stand in index order, and their order differs from one build
-to the next (*Closure of the frozen RTL*, Pin order and rebuilds): take every
-pin position from the LEF of the build whose GDS the top uses.
+the bits stand in index order from commit ``0ff5f07`` on (x rising on the
+north and south edges, y rising on the west and east edges), and
+``scripts/check_floorplan.py`` fails a bus that does not. Builds before it,
+release 1.0 among them, placed the bits in an order of their own (*Closure
+of the frozen RTL*, Pin order and rebuilds). Take every pin position from
+the LEF of the build whose GDS the top uses.
 
 ====== ===== ===================================================== ====== ==============================
 edge   layer ports                                                 pins   span (um, from the die's
@@ -159,15 +164,15 @@ Static IR drop
 The specification limits the static IR drop to 2.5% on each rail, from the
 supply to the cells. The block's own drop is measured at TT (0.7 V) from its
 M9 pins to its cells, with every M9 pin shape held at the supply, the
-workload's activity (34.63 mW in all in F7) and each SRAM taken at 1.5 mW. Drops at
+workload's activity (34.52 mW in all in F8) and each SRAM taken at 1.5 mW. Drops at
 the two levels add, so the top's grid may drop only the remainder between
 its supply and the block's M9 pins.
 
 ===== ======================= =========================== ======
 rail  inside the block        left to the top (of 2.5%)   run
 ===== ======================= =========================== ======
-VSS   1.75% (12.2 mV)         0.75% (about 5.3 mV)        F7
-VDD   1.78% (12.4 mV)         0.72% (about 5.1 mV)        F7
+VSS   1.59% (11.1 mV)         0.91% (about 6.4 mV)        F8
+VDD   1.66% (11.6 mV)         0.84% (about 5.9 mV)        F8
 ===== ======================= =========================== ======
 
 A strap that the top leaves unconnected, or feeds from one end only, raises
@@ -427,9 +432,9 @@ The following figures and views rest on an estimate.
   the kit's models are stubs or OR their writes.
 * The insertion delays of run C2 quoted above were measured on the placed
   database with estimated wires.
-* Hold inside the block is thin at FF: +4.1 ps in F7 (+11.0 at TT, +18.5
-  at SS), and setup at SS is +2.0 ps, which the ECO stage reached by 8
-  flavour swaps from -23.7 ps on extraction. Timed alone, with the
+* Hold inside the block is thin at FF: +2.4 ps in F8 (+11.1 at TT, +12.5
+  at SS), on the path from the port ``scan_in[0]`` to the reset
+  synchronizer's scan input, and setup at SS is +5.5 ps. Timed alone, with the
   Liberty's port figures, the top sees none of that margin's inside paths;
   a flat timing run of the top with the block's netlist and SPEF shows
   whether the top's own clock and extraction take it below zero.

@@ -632,6 +632,14 @@ own; it is not in the flow of release 1.0 (see the README's status). Until
 it is, each rebuild places the pins of a group in its own order, so the
 LEF abstract of one build holds only for that build's GDS.
 
+Commit ``0ff5f07`` lands the fix, and ``scripts/check_floorplan.py`` (run
+by ``make ci``) now fails every bus whose bits do not follow their index
+along the edge (x rising on the north and south edges, y on the west and
+east edges). On F7's floorplan and placed databases the check failed 14
+times: 14 of the 17 buses out of order. On the databases of the fixed
+floorplan above it passed, with all 17 buses in index order. The whole run
+of the fixed flow is Run F8.
+
 Run F7
 ------
 
@@ -709,3 +717,92 @@ The own checks of F7 passed (SLVT 17.4%, idle patterns 1 in 16 and 1 in 4
 with identical counts 1125/12/96/1/0, latency 65, event 40), and ``make
 unit-size`` counted 79,352 placed cells. The scan-enable nets, which set
 the worst slew of F5b and failed F6, are no longer the worst at any corner.
+
+Run F8
+------
+
+Run F8 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean
+clone of commit ``0ff5f07`` (the pin order of the previous section) with an
+empty ``build/``. The floorplan check of ``make ci`` on the same commit
+found all 17 buses in index order. Placement inserted 1,871 repair buffers
+in 368 nets and kept setup at +50.8 ps; the clock-tree stage ended at setup
++0.8 ps and hold +7.7 ps, with a port skew of 41.4 ps for ``clk`` at SS. At
+global routing the first round started from setup -10.2 ps and hold
+-22.8 ps on the routed estimate, inserted 399 buffers in 158 nets and 1,351
+hold buffers, and the re-routed estimate read setup +6.8 ps and hold
++5.7 ps; the second round took hold to +12.0 ps with 17 buffers (setup
++6.6 ps, no overflow), the figures of the probe of the previous section to
+the tenth of a picosecond. Detailed routing ended with 0 violations after
+1 h 16 min.
+
+The ECO stage then stopped again with a signal 11, now in the property
+read of a path end::
+
+   eco: port registers at SS: largest offset -40.4 ps at u_result/u_result/q[53]$_DFF_P_/CLK, excess 2.7 ps over 40.0 ps
+   Signal 11 received
+    3# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, std::char_traits<char> >) in /usr/local/bin/openroad.bin
+
+Both repair loops asked the timer for ``sta::worst_slack`` between
+``find_timing_paths`` and the read of the path's pins (and, in the hold
+loop, its endpoint); that query renews the timer's path ends and frees the
+path object. Run F8's database began with hold at -0.7 ps at FF, so the
+hold loop ran and read the freed object; in F7 the first read had happened
+to survive. Commit ``32e1b0d`` reads the slack, endpoint and pins of the
+path straight after ``find_timing_paths`` in both loops, before any other
+timing query. ``make eco`` with that script in F8's clone, then ``make
+signoff SIGNOFF_ARGS=--record NUM_CORES=8`` and ``signoff run --release``
+at ``32e1b0d`` in the same clone: the stages up to the route are F8's from
+the empty ``build/``, whose scripts equal those of ``32e1b0d``, and the ECO
+and all that follows were made anew. The ECO stage::
+
+   eco before SS: setup 5.5 ps, hold 12.6 ps
+   eco before FF: setup 161.5 ps, hold -0.7 ps
+   eco: port registers at SS: 572, largest offset -45.6 ps at u_result/u_result/q[53]$_DFF_P_/CLK, excess 71.8 ps
+   eco: port registers at SS: largest offset -40.4 ps at u_result/u_result/q[53]$_DFF_P_/CLK, excess 2.7 ps over 40.0 ps
+   eco: hold input59 BUFx4_ASAP7_75t_R
+   eco: 0 cells added, 7 swapped to another flavour, 0 nets routed again, SLVT share 17.4%
+   eco after SS: setup 5.5 ps, hold 12.6 ps
+   eco after FF: setup 161.5 ps, hold 2.4 ps
+
+Setup lost only 1.1 ps from global route to extraction (+6.6 to +5.5 ps;
+F7: +9.9 to -23.7 ps), so no setup swap was needed. Six swaps on the clock
+branches of port registers mended the port skew, and one input buffer
+(``input59``, on ``scan_in[0]``) went one flavour slower for hold at FF.
+The sign-off run (``--record``, which wrote ``runs/signoff.csv``)::
+
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+   setup/func/SS           0.00546 ns, u_buf_b/fresh$_DFF_P_/QN to u_replay/u_check_data/q[121]$_DFF_P_/D
+   hold/func/FF            0.002397 ns, scan_in[0] to u_rst_sync/reset$_DFF_P_/SI
+   hold/func/TT, SS        0.011099 ns, 0.012483 ns
+   port_skew/func/SS/clk   0.036608 ns (at most 0.04715), u_lane1/u_stage3/q[154]$_DFF_P_/CLK
+   port_skew/func/SS/hclk  0.0162 ns (at most 0.2)
+   slew/func/TT            21.077 ps (at most 60), u_lane1/u_stage4/q[142]$_DFF_P_/CLK
+   slew/func/SS            0 pins over; worst _071057_/A 0.2604 ns (at most 0.32)
+   slew/func/FF            0 pins over; worst _060707_/A2 0.1462 ns (at most 0.32)
+   drop/VDD                1.6566 % (at most 2.5), at clk_leaf_buffer_12 (57.51, 2.43)
+   drop/VSS                1.5913 % (at most 2.5), at clkbuf_2_3_0_clk_trunk_2_regs (121.5, 102.06)
+
+============================= ============ ============ ============
+figure                        F6           F7           F8
+============================= ============ ============ ============
+setup at SS                   +1.2 ps      +2.0 ps      +5.5 ps
+hold at FF                    +3.3 ps      +4.1 ps      +2.4 ps
+port skew, clk at SS          40.6 ps      34.7 ps      36.6 ps
+clock-pin slew at TT          20.8 ps      24.9 ps      21.1 ps
+slew at FF, worst pin         328.9 ps     167.3 ps     146.2 ps
+slew at SS, worst pin         310.8 ps     251.0 ps     260.4 ps
+IR drop VDD, VSS              1.64, 1.53%  1.78, 1.75%  1.66, 1.59%
+power at TT                   34.41 mW     34.63 mW     34.52 mW
+placed cells                               79,352       78,622
+signal wire                   520,290 um   525,460 um   523,607 um
+============================= ============ ============ ============
+
+The own checks of F8 passed (SLVT 17.4%, idle patterns 1 in 16 and 1 in 4
+with identical counts 1125/12/96/1/0, latency 65, event 40), ``make views``
+wrote and read back every view (sta on the netlist, SPEF and func SDC:
+setup 5.5 ps, hold 12.6 ps), ``make signoff`` exited 0, and the release
+run on the same build said ``SIGNOFF PASS`` with 28 passed. ``make
+unit-size`` counted 78,622 placed cells. Hold at FF is the thinnest margin
+of the block: its worst path starts at the port ``scan_in[0]``, whose input
+delay the constraints set, and ends at the reset synchronizer's scan input.

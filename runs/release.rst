@@ -1,10 +1,110 @@
 Release 1.0
 ===========
 
-Excerpts of the sign-off reports behind release 1.0 (commit ``963bd05``).
-Each is the verdict lines of one ``signoff`` run, copied from its output;
-the whole reports were not committed. The runs are described in
-``closure.rst`` (Run F6 and Run F7).
+Excerpts of the sign-off reports behind release 1.0 (commit ``963bd05``)
+and of run F8 (commit ``32e1b0d``, the pins in index order). Each is the
+verdict lines of one ``signoff`` run, copied from its output; the whole
+reports were not committed. The runs are described in ``closure.rst`` (Run
+F6, Run F7 and Run F8).
+
+Run F8
+------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone of
+commit ``0ff5f07`` with an empty ``build/`` built every stage to the route;
+its ECO stage stopped with a signal 11. ``make eco`` with the ECO script of
+``32e1b0d``, then ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` at
+``32e1b0d`` in the same clone (a commit that changed only that stage), made
+the ECO, final, sign-off, own checks and views. The sign-off run of ``build/signoff/full``::
+
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 30 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 41 s
+   PASS  grid         7 of 7 items passed, 58 s
+   PASS  bench        16 of 16 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 80 s
+   PASS  design       14 of 14 items passed, 82 s
+   PASS  coverage     3 of 3 items passed, 90 s
+   PASS  mutants      2 of 2 items passed, 159 s
+   PASS  crossings    7 of 7 items passed, 172 s
+   PASS  lvs          7 of 7 items passed, 220 s
+   PASS  gatesim      24 of 24 items passed, 226 s
+   PASS  electrical   13 of 13 items passed, 238 s
+   PASS  parasitics   3 of 3 items passed, 242 s
+   PASS  corners      11 of 11 items passed, 243 s
+   PASS  slack        36 of 36 items passed, 244 s
+   PASS  macros       15 of 15 items passed, 256 s
+   PASS  power        4 of 4 items passed, 301 s
+   PASS  rtl          7 of 7 items passed, 414 s
+   PASS  ir           2 of 2 items passed, 444 s
+   PASS  drc          3 of 3 items passed, 465 s
+   PASS  constrained  19 of 19 items passed, 496 s
+   PASS  clocks       16 of 16 items passed, 496 s
+   PASS  exceptions   3 of 3 items passed, 496 s
+   PASS  sdc          21 of 21 items passed, 496 s
+   PASS  routing      6 of 6 items passed, 528 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks and ``make views`` then passed (``make signoff``
+exited 0)::
+
+   idle 1 in 16: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   idle 1 in 4: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   check_lef: build/views/melaleuca_ipt.lef melaleuca_ipt 202.824 x 162.27 um, 375 signal pins on their edges on M4,M5, VDD and VSS on M9, obstructions on M1,M2,M3,M4,M5,M6,M7,M8
+   check_gds: build/views/melaleuca_ipt.gds top cell melaleuca_ipt, 194 cells, box (0,0;202.824,162.27) equals the die
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_func.sdc, setup 5.5 ps, hold 12.6 ps
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_shift.sdc, setup 730.8 ps, hold 33.8 ps
+   views: build/views written and read back from build/flow/final.odb
+
+``signoff run signoff/melaleuca_ipt.toml --release --out
+build/signoff/release`` right after, on the same build::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 27 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 34 s
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  grid         7 of 7 items passed, 90 s
+   PASS  crossings    7 of 7 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 104 s
+   PASS  macros       15 of 15 items passed, 169 s
+   PASS  mutants      2 of 2 items passed, 186 s
+   PASS  lvs          7 of 7 items passed, 277 s
+   PASS  electrical   13 of 13 items passed, 302 s
+   PASS  parasitics   3 of 3 items passed, 308 s
+   PASS  slack        36 of 36 items passed, 310 s
+   PASS  corners      11 of 11 items passed, 310 s
+   PASS  gatesim      24 of 24 items passed, 438 s
+   PASS  rtl          7 of 7 items passed, 454 s
+   PASS  power        4 of 4 items passed, 471 s
+   PASS  drc          3 of 3 items passed, 620 s
+   PASS  routing      6 of 6 items passed, 642 s
+   PASS  ir           2 of 2 items passed, 648 s
+   PASS  constrained  19 of 19 items passed, 648 s
+   PASS  clocks       16 of 16 items passed, 648 s
+   PASS  exceptions   3 of 3 items passed, 648 s
+   PASS  sdc          21 of 21 items passed, 648 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Release 1.0, run F7
+-------------------
 
 Run F7: ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone
 of commit ``f5361a6`` with an empty ``build/`` built every stage to the

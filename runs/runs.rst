@@ -20,8 +20,10 @@ with the grid that feeds every rail end (commit ``a10098f``); P10 to F5 is
 run F5, a clean rebuild of commit ``67ff68f``; P11 to F6 is run F6, a clean
 rebuild of commit ``6e78ae3`` (slew at FF failed on scan-enable nets); P12 to
 F7 is run F7, a clean rebuild of commit ``f5361a6`` through the route, with
-the ECO stage and what follows at ``963bd05``. The TNS of R5 to R8 was not
-kept, and the ECO reruns F4b and F5b are in
+the ECO stage and what follows at ``963bd05``; P13 to F8 is run F8, a
+clean rebuild of commit ``0ff5f07`` (pins in index order) through the
+route, with the ECO stage and what follows at ``32e1b0d``. The TNS of R5 to
+R9 was not kept, and the ECO reruns F4b and F5b are in
 ``closure.rst``.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
@@ -77,6 +79,12 @@ G8    7603fbc    global route       +9.9      0        +12.0     0              
 R8    7603fbc    routed             -23.7              +4.1      0          0     18,303     closure.rst
 E8    7603fbc    ECO                +2.0      0        +4.1      0          0     18,303     closure.rst
 F7    7603fbc    final, sign-off    +2.0      0        +4.1      0          0     18,303     closure.rst
+P13   7603fbc    placement, repair  +50.8     0                  not routed       17,190     closure.rst
+C9    7603fbc    clock tree, repair +0.8      0        +7.7      not routed       18,117     closure.rst
+G9    7603fbc    global route       +6.6      0        +12.0     0                18,266     closure.rst
+R9    7603fbc    routed             +5.5               -0.7      0          0     18,266     closure.rst
+E9    7603fbc    ECO                +5.5      0        +2.4      0          0     18,266     closure.rst
+F8    7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     closure.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
@@ -86,5 +94,5 @@ F7    7603fbc    final, sign-off    +2.0      0        +4.1      0          0   
 
 .. figure:: layout.png
 
-   Run F7, the final database: macros named and standard cells coloured by
+   Run F8, the final database: macros named and standard cells coloured by
    unit (``make image-final``).

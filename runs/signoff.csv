@@ -1,16 +1,16 @@
 name,figure,value
 melaleuca_ipt,bench_event_cycles,40
 melaleuca_ipt,bench_latency_cycles,65
-melaleuca_ipt,cell_area_um2,10866.1
+melaleuca_ipt,cell_area_um2,10828.6
 melaleuca_ipt,core_area_um2,31353.7
 melaleuca_ipt,die_area_um2,32912.3
 melaleuca_ipt,excepted_endpoints,1008
 melaleuca_ipt,exceptions,12
-melaleuca_ipt,hold_slack_ns,0.00408
+melaleuca_ipt,hold_slack_ns,0.002397
 melaleuca_ipt,max_delays_ns,0.943
 melaleuca_ipt,period_ns,0.943
-melaleuca_ipt,power_mw,34.6313
-melaleuca_ipt,setup_slack_ns,0.002036
+melaleuca_ipt,power_mw,34.5174
+melaleuca_ipt,setup_slack_ns,0.00546
 melaleuca_ipt,synth_cells,66334
 melaleuca_ipt,timed_endpoints,38174
-melaleuca_ipt,wire_length_um,525460
+melaleuca_ipt,wire_length_um,523607
