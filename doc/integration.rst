@@ -13,10 +13,12 @@ RTL ``7603fbc``), recorded in *Full sign-off run on the routed block*. Run
 F3 (*Closure of the frozen RTL*) built the fixed outline given below and
 supersedes F2 where this page names it. Run F7 (*Closure of the frozen
 RTL*, Run F7; commit ``963bd05``) is the signed-off database of release 1.0:
-``SIGNOFF PASS`` in every group. Run F8 (*Closure of the frozen RTL*, Run
-F8; commit ``32e1b0d``) is the latest signed-off database, the first with
-every bus's pins in index order. Where this page gives an F7 or F8 figure,
-it replaces the earlier ones.
+``SIGNOFF PASS`` in every group. Release 1.1 (commit ``32e1b0d``) is
+signed off by run F9, a clean rebuild whose databases are bit-identical to
+those of run F8 (*Closure of the frozen RTL*, Run F8 and Run F9); it is the
+first release with every bus's pins in index order. Where this page gives
+an F7 or F8 figure, it replaces the earlier ones, and the F8 figures are
+F9's.
 
 Views
 -----
@@ -96,8 +98,9 @@ Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart,
 in the order listed below. The spans follow from the macro positions in the
 floorplan script, 3 um clear of the macro beside each end, and are given for
 the block placed in R0. The LEF gives the exact pin shapes. Within a group
-the bits stand in index order from commit ``0ff5f07`` on (x rising on the
-north and south edges, y rising on the west and east edges), and
+the bits stand in index order from commit ``0ff5f07`` on, release 1.1
+among them (x rising on the north and south edges, y rising on the west and
+east edges), and
 ``scripts/check_floorplan.py`` fails a bus that does not. Builds before it,
 release 1.0 among them, placed the bits in an order of their own (*Closure
 of the frozen RTL*, Pin order and rebuilds). Take every pin position from

@@ -806,3 +806,30 @@ run on the same build said ``SIGNOFF PASS`` with 28 passed. ``make
 unit-size`` counted 78,622 placed cells. Hold at FF is the thinnest margin
 of the block: its worst path starts at the port ``scan_in[0]``, whose input
 delay the constraints set, and ends at the reset synchronizer's scan input.
+
+Run F9
+------
+
+Run F9 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean
+clone of commit ``32e1b0d`` with an empty ``build/``, followed by ``signoff
+run signoff/melaleuca_ipt.toml --release`` on the same build: one
+uninterrupted run of the released commit, from synthesis through the ECO
+stage to the views. Every stage repeated run F8 exactly. The synthesized
+netlist, each of the ten databases from the floorplan to the final one, and
+the ECO stage's swap list have the same SHA-1 in both builds (floorplan
+``22905951ab78``, global route ``df690e872321``, route ``3309a0fd28bb``,
+final ``73e0aa894f40``), and the two GDS files differ only in the dates of
+their library and cell records (13,626,697 records each, the rest equal).
+So the figures of Run F8 are F9's: setup +5.5 ps at SS, hold +2.4 ps at FF,
+port skew 36.6 ps, and the rest of F8's table. ``make signoff`` exited 0
+with ``SIGNOFF PASS`` (27 passed), the own checks and views passed, and the
+release run said ``SIGNOFF PASS`` with 28 passed (``release.rst``).
+``runs/signoff.csv`` as F9 recorded it equals F8's, and the 261 items of
+the two sign-off reports read the same but for the build folder named in
+five of them. ``make image-final`` and ``make unit-size`` on F9's database
+gave F8's picture, byte for byte, and F8's count of 78,622 placed cells.
+
+With the pin order of ``0ff5f07``, two builds from empty folders at a
+fixed thread count (8) gave the same databases; before it, F5 and F6 had
+differed from the floorplan on (Pin order and rebuilds).
+

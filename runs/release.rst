@@ -1,11 +1,104 @@
-Release 1.0
-===========
+Releases
+========
 
-Excerpts of the sign-off reports behind release 1.0 (commit ``963bd05``)
-and of run F8 (commit ``32e1b0d``, the pins in index order). Each is the
+Excerpts of the sign-off reports behind release 1.1 (commit ``32e1b0d``,
+runs F9 and F8) and release 1.0 (commit ``963bd05``, run F7). Each is the
 verdict lines of one ``signoff`` run, copied from its output; the whole
 reports were not committed. The runs are described in ``closure.rst`` (Run
-F6, Run F7 and Run F8).
+F6 to Run F9).
+
+Release 1.1, run F9
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean clone of
+commit ``32e1b0d`` with an empty ``build/``, one uninterrupted run from
+synthesis to the views. The sign-off run of ``build/signoff/full``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  bench        16 of 16 items passed, 76 s
+   PASS  crossings    7 of 7 items passed, 83 s
+   PASS  design       14 of 14 items passed, 88 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 99 s
+   PASS  mutants      2 of 2 items passed, 160 s
+   PASS  macros       15 of 15 items passed, 170 s
+   PASS  lvs          7 of 7 items passed, 232 s
+   PASS  electrical   13 of 13 items passed, 251 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  corners      11 of 11 items passed, 253 s
+   PASS  slack        36 of 36 items passed, 254 s
+   PASS  gatesim      24 of 24 items passed, 277 s
+   PASS  power        4 of 4 items passed, 345 s
+   PASS  drc          3 of 3 items passed, 453 s
+   PASS  ir           2 of 2 items passed, 481 s
+   PASS  constrained  19 of 19 items passed, 489 s
+   PASS  clocks       16 of 16 items passed, 489 s
+   PASS  exceptions   3 of 3 items passed, 489 s
+   PASS  rtl          7 of 7 items passed, 490 s
+   PASS  sdc          21 of 21 items passed, 490 s
+   PASS  routing      6 of 6 items passed, 494 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS melaleuca_ipt: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks and ``make views`` then passed (``make signoff``
+exited 0)::
+
+   idle 1 in 16: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   idle 1 in 4: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   check_lef: build/views/melaleuca_ipt.lef melaleuca_ipt 202.824 x 162.27 um, 375 signal pins on their edges on M4,M5, VDD and VSS on M9, obstructions on M1,M2,M3,M4,M5,M6,M7,M8
+   check_gds: build/views/melaleuca_ipt.gds top cell melaleuca_ipt, 194 cells, box (0,0;202.824,162.27) equals the die
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_func.sdc, setup 5.5 ps, hold 12.6 ps
+   sta: melaleuca_ipt.v with melaleuca_ipt.spef and melaleuca_ipt_shift.sdc, setup 730.8 ps, hold 33.8 ps
+   views: build/views written and read back from build/flow/final.odb
+
+``signoff run signoff/melaleuca_ipt.toml --release --out
+build/signoff/release`` right after, on the same build::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         (reason left out: it names a folder outside the project)
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 40 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  crossings    7 of 7 items passed, 82 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  coverage     3 of 3 items passed, 98 s
+   PASS  mutants      2 of 2 items passed, 155 s
+   PASS  macros       15 of 15 items passed, 170 s
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  electrical   13 of 13 items passed, 240 s
+   PASS  parasitics   3 of 3 items passed, 241 s
+   PASS  corners      11 of 11 items passed, 243 s
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  power        4 of 4 items passed, 298 s
+   PASS  gatesim      24 of 24 items passed, 299 s
+   PASS  rtl          7 of 7 items passed, 404 s
+   PASS  drc          3 of 3 items passed, 442 s
+   PASS  ir           2 of 2 items passed, 472 s
+   PASS  routing      6 of 6 items passed, 479 s
+   PASS  constrained  19 of 19 items passed, 518 s
+   PASS  clocks       16 of 16 items passed, 518 s
+   PASS  exceptions   3 of 3 items passed, 518 s
+   PASS  sdc          21 of 21 items passed, 518 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Run F8
 ------

@@ -22,8 +22,10 @@ rebuild of commit ``6e78ae3`` (slew at FF failed on scan-enable nets); P12 to
 F7 is run F7, a clean rebuild of commit ``f5361a6`` through the route, with
 the ECO stage and what follows at ``963bd05``; P13 to F8 is run F8, a
 clean rebuild of commit ``0ff5f07`` (pins in index order) through the
-route, with the ECO stage and what follows at ``32e1b0d``. The TNS of R5 to
-R9 was not kept, and the ECO reruns F4b and F5b are in
+route, with the ECO stage and what follows at ``32e1b0d``; F9 is run F9,
+a clean rebuild of ``32e1b0d`` whose every stage is bit-identical to F8's
+(its P, C, G, R and E rows equal F8's and are not repeated). The TNS of R5
+to R9 was not kept, and the ECO reruns F4b and F5b are in
 ``closure.rst``.
 
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
@@ -85,6 +87,7 @@ G9    7603fbc    global route       +6.6      0        +12.0     0              
 R9    7603fbc    routed             +5.5               -0.7      0          0     18,266     closure.rst
 E9    7603fbc    ECO                +5.5      0        +2.4      0          0     18,266     closure.rst
 F8    7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     closure.rst
+F9    7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     closure.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
@@ -94,5 +97,5 @@ F8    7603fbc    final, sign-off    +5.5      0        +2.4      0          0   
 
 .. figure:: layout.png
 
-   Run F8, the final database: macros named and standard cells coloured by
+   Runs F8 and F9, the final database: macros named and standard cells coloured by
    unit (``make image-final``).
