@@ -137,6 +137,11 @@ Unused register bits read as 0 and ignore writes. ``THRESH*`` read back
 sign-extended to 32 bits. The counters wrap at 2^16 and are reset by
 ``rst_n``; the other registers are reset by ``hresetn``.
 
+From release 1.2 on, bit ``i`` of ``res_pass`` is set when the sum of the
+``i + 1`` leading likelihoods is greater than ``THRESH<i>``, so a sum equal to
+its threshold fails, and a cone with no valid track gives 0 at any threshold.
+The frozen RTL and release 1.1 test that the sum is at least the threshold.
+
 ``STATUS.HALTED`` is the synchronized halted status of the ``clk`` domain, and
 ``STATUS.CLK_RESET`` the synchronized flag that a ``clk`` reset has occurred and
 the ``clk`` side has not yet seen the table-access request low.

@@ -410,9 +410,11 @@ the 18-bit signed range, -131072 to 131071:
 * ``s2 = sat(L_0 + L_1)``
 * ``s3 = sat(L_0 + L_1 + L_2)``
 
-``res_pass[i]`` is set when the sum ``s(i+1)`` is at least threshold ``i``
-(18-bit signed), and ``res_sum`` is ``s3``. For a cone with no valid track,
-``res_empty`` is set and ``res_pass`` and ``res_sum`` are 0.
+From release 1.2 on, ``res_pass[i]`` is set when the sum ``s(i+1)`` is
+greater than threshold ``i`` (18-bit signed), and ``res_sum`` is ``s3``. For a
+cone with no valid track, ``res_empty`` is set and ``res_pass`` and ``res_sum``
+are 0. The frozen RTL and release 1.1 test that the sum is at least its
+threshold.
 
 Results
 -------

@@ -25,7 +25,9 @@ run                                   content
 +idle=4``                             four, so identical results at identical word
                                       counts are checked
 ``+case=cones +idle=burst``           odd, empty and headerless cones (DR-4, DR-13)
-``+case=saturation``                  DR-14, both saturation limits, ties
+``+case=saturation``                  DR-14, both saturation limits, ties, sums
+                                      equal to, one above and one below their
+                                      thresholds, thresholds at both limits
 ``+case=overflow +idle=4``            overflows, no free buffer, discards, tag reissue
 ``+case=vertex``                      vertex rules, closest spacing, release point
 ``+case=ranges +idle=4``              every field and table term over its full range
@@ -48,6 +50,26 @@ At commit ``5fc6c35`` all twelve runs pass, with ``latency_cycles`` 65 and
 ``tests/run_bench_odd.sh`` builds the same bench at ``CONE_TRACKS`` = 13 and
 runs ``tests/cases/odd13`` at two idle patterns (DR-11); it passes at commit
 ``5fc6c35``.
+
+Threshold test of release 1.2
+-----------------------------
+
+Release 1.2 makes the combiner's threshold test exclusive (:doc:`specification`,
+Combiner). The model, the testbench's own expected results of ``+test=async``
+and the expected files follow it, and the ``saturation`` case holds the
+threshold items listed in *Test cases*, Threshold tests. ``+cases=DIR`` makes
+the testbench read its cases from another folder (``tests/cases`` by default),
+so that the patched copy of the tree can be run from the project root.
+
+``scripts/checks/eco_thresholds.py`` builds the testbench on a netlist or
+database and runs the ``saturation`` case. With ``--expect pass`` it passes
+only on ``BENCH PASS``. With ``--expect fail`` it passes only on a completed
+run whose every error is a result mismatch at one of the results that the two
+tests tell apart, with the pass bits of the inclusive test, and with every such
+result mismatched. On the final netlist of release 1.1 the run fails as
+expected, with 8 mismatches at the 8 items, and ``--expect pass`` fails. The
+check also fails when the expected file is not the exclusive test's result of
+its stimulus.
 
 Cone capacity
 -------------

@@ -1,6 +1,7 @@
 # the project's own checks of the final database and netlist, beside the sign-off command;
 # they check the database that exists and never start the flow
 OWN := build/own
+IDLE_ARGS ?=
 FINAL_ODB ?= $(FLOW)/final.odb
 SIGNOFF_FULL ?= build/signoff/full
 FINAL_NETLIST = $(OWN)/$(notdir $(basename $(FINAL_ODB))).v
@@ -21,7 +22,7 @@ own-x-after-reset: own-netlist
 	python3 scripts/checks/x_after_reset.py $(FINAL_NETLIST)
 
 own-idle-patterns: own-netlist
-	python3 scripts/checks/idle_patterns.py $(FINAL_NETLIST)
+	python3 scripts/checks/idle_patterns.py $(FINAL_NETLIST) $(IDLE_ARGS)
 
 own-vt-share:
 	python3 scripts/checks/vt_share.py $(FINAL_ODB)

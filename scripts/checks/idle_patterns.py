@@ -27,7 +27,11 @@ def main():
     parser.add_argument("design", nargs="?", default="build/own/final.v", help="netlist or database")
     parser.add_argument("--seconds", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--bench", help=f"testbench, default {BENCH}")
+    parser.add_argument("--cases", help="folder of the cases, default the bench's own")
     arguments = parser.parse_args()
+    bench = os.path.abspath(arguments.bench) if arguments.bench else BENCH
+    cases = [f"+cases={os.path.abspath(arguments.cases)}"] if arguments.cases else []
     arguments.design, = at_root(arguments.design)
     start = time.time()
     work = os.path.join(BUILD, "idle_patterns")
@@ -36,15 +40,15 @@ def main():
         objects = os.path.join(work, "obj")
         run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "melaleuca_ipt_tb", "--Mdir", objects, "-o", "bench", "-j", str(arguments.jobs),
-             BENCH, models, netlist.path] + MACRO_MODELS, arguments.seconds, os.path.join(work, "build.log"))
+             bench, models, netlist.path] + MACRO_MODELS, arguments.seconds, os.path.join(work, "build.log"))
         built = time.time()
         print(f"idle_patterns: bench built on {netlist.path} in {built - start:.0f} s")
         results = {}
         for pattern in PATTERNS:
             log = os.path.join(work, f"idle{pattern}.log")
             try:
-                text = run([os.path.join(objects, "bench"), "+test=workload", "+case=workload", f"+idle={pattern}",
-                            "+period_ns=0.943"], arguments.seconds, log)
+                text = run([os.path.join(objects, "bench"), "+test=workload", "+case=workload", f"+idle={pattern}"]
+                           + cases + ["+period_ns=0.943"], arguments.seconds, log)
             except CheckError as error:
                 text = open(log).read() if os.path.exists(log) else ""
                 if "BENCH" not in text:
