@@ -8,17 +8,10 @@ processor carries two instances, and both use the same views. The ports and
 their behaviour are given in :doc:`interface`, and the function in
 :doc:`specification`.
 
-Unless a figure names another run, it comes from run F2 (commit ``5ade2f0``,
-RTL ``7603fbc``), recorded in *Full sign-off run on the routed block*. Run
-F3 (*Closure of the frozen RTL*) built the fixed outline given below and
-supersedes F2 where this page names it. Run F7 (*Closure of the frozen
-RTL*, Run F7; commit ``963bd05``) is the signed-off database of release 1.0:
-``SIGNOFF PASS`` in every group. Release 1.1 (commit ``32e1b0d``) is
-signed off by run F9, a clean rebuild whose databases are bit-identical to
-those of run F8 (*Closure of the frozen RTL*, Run F8 and Run F9); it is the
-first release with every bus's pins in index order. Where this page gives
-an F7 or F8 figure, it replaces the earlier ones, and the F8 figures are
-F9's.
+This page describes release 1.1 (commit ``32e1b0d``). Its figures are from
+run F9, the clean ``make signoff`` of that commit (*Closure of the frozen
+RTL*, section Run F9), unless marked otherwise. Figures marked as estimates
+rest on the typical-only Liberty of the SRAMs.
 
 Views
 -----
@@ -41,8 +34,8 @@ file in ``build/views/``        content                                         
                                 of their macro names
 ``melaleuca_ipt.v``             the final netlist, taps and fill left out        OpenSTA, with the SPEF and the
                                                                                  SDC of each mode
-``melaleuca_ipt_pg.v``          the same netlist with ``VDD`` and ``VSS``        not read back by the target
-                                connections, for LVS at the top
+``melaleuca_ipt_pg.v``          the same netlist with ``VDD`` and ``VSS``        OpenSTA, against the ports and
+                                connections, for LVS at the top                  cells of ``melaleuca_ipt.v``
 ``melaleuca_ipt.lef``           abstract: size, pins and obstructions            OpenROAD, against the database
 ``melaleuca_ipt_SS.lib``,       timing model of the ``func`` mode at SS, TT and  OpenSTA, with the netlist
 ``melaleuca_ipt_TT.lib``,       FF, one corner loaded in each session
@@ -59,8 +52,31 @@ are obstructed over the whole die and M9 is not. KLayout checks that the GDS
 has the single top cell ``melaleuca_ipt`` and spans exactly the die. OpenSTA
 times the netlist with the SPEF and each mode's SDC on the SS views, and
 fails when the SDC constrains nothing. It also reads each Liberty file
-against the netlist's ports and requires timing arcs and the estimate
-mark.
+against the netlist's ports and requires timing arcs and the estimate mark.
+Run F9 read its views back as follows.
+
+======================================= ===================================================
+view                                    read back in run F9
+======================================= ===================================================
+LEF                                     202.824 x 162.270 um, 375 signal pins on M4 and M5,
+                                        each on its edge, ``VDD`` and ``VSS`` on M9,
+                                        obstructions on M1 to M8
+GDS                                     top cell ``melaleuca_ipt`` of 194 cells, spanning
+                                        the die, the three SRAM cells without shapes
+Liberty, SS, TT and FF                  377 pins and 612 timing groups in each file, each
+                                        marked as an estimate
+netlist, SPEF and ``func`` SDC at SS    setup +5.5 ps, hold +12.6 ps
+netlist, SPEF and ``shift`` SDC at SS   setup +730.8 ps, hold +33.8 ps
+netlist with supplies                   377 ports with ``VDD`` and ``VSS``, 78,628 cells as
+                                        in the netlist without them
+======================================= ===================================================
+
+The read-back times SS only. The SDC views place the port budgets on the
+register nearest the mean arrival at SS and FF together
+(``u_lane0/u_stage7/q[312]$_DFF_P_/CLK`` for ``clk`` and
+``u_ahb/u_write_data/q[8]$_DFF_P_/CLK`` for ``hclk``), while sign-off places
+them at each corner alone, so their slacks differ slightly from those in
+`Timing inside the block`_.
 
 The platform's extraction rules hold a single process corner, so one SPEF
 serves every timing corner. The corners of the Liberty are those of the
@@ -68,8 +84,8 @@ standard-cell views: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
 0 C). The SRAM macros have a typical view only, which is read into every
 corner, so each Liberty file is an estimate and says so in its library
 comment. The models are written with the clock ports undriven, because
-OpenROAD's ``write_timing_model`` would count their driving cell (about
-25 ps) into every arc, and the top's tree drives them.
+OpenROAD's ``write_timing_model`` would count their driving cell into every
+arc, and the top's tree drives them (see `Liberty`_).
 
 The committed constraints source a helper of the installed sign-off command,
 which places the port budgets against the built tree during the session (see
@@ -78,13 +94,6 @@ routed database with every reference pin resolved, so they can be read
 without that helper. They serve timing the block's netlist with its SPEF,
 either alone or inside a flat run of the top (read the SPEF with
 ``read_spef -path`` for each instance).
-
-``make signoff`` of run F3 built every view from its final database and read
-each back: the LEF at 202.824 x 162.27 um with 375 signal pins on M4 and M5
-and the supplies on M9, the GDS with top cell ``melaleuca_ipt`` spanning the
-die, the three Liberty files with 612 timing groups each, and the netlist
-timed with its SPEF at setup +3.0 ps and hold +16.2 ps at SS in ``func``
-(*Closure of the frozen RTL*, Sign-off of F3).
 
 Outline and pins
 ----------------
@@ -95,38 +104,39 @@ holds the pins and nothing else. The die is therefore 202.824 x 162.270 um
 (32,912.3 um2, 1.2499 wide to 1 tall).
 
 Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart,
-in the order listed below. The spans follow from the macro positions in the
-floorplan script, 3 um clear of the macro beside each end, and are given for
-the block placed in R0. The LEF gives the exact pin shapes. Within a group
-the bits stand in index order from commit ``0ff5f07`` on, release 1.1
-among them (x rising on the north and south edges, y rising on the west and
-east edges), and
-``scripts/check_floorplan.py`` fails a bus that does not. Builds before it,
-release 1.0 among them, placed the bits in an order of their own (*Closure
-of the frozen RTL*, Pin order and rebuilds). Take every pin position from
-the LEF of the build whose GDS the top uses.
+in the order listed below. The floorplan script confines each group to a
+region between the macros, 3 um clear of the macro beside each end, and the
+pin placer packs the group into a shorter stretch of that region. Both are
+given for the block placed in R0, in um from the die's lower-left corner, as
+y on the west and east edges and x on the north and south edges. Within a
+group the bits stand in index order, rising with the coordinate. The LEF
+gives the exact pin shapes. Release 1.0 placed the bits of each group in
+another order, so every pin position is to be taken from the LEF of the
+build whose GDS the top uses.
 
-====== ===== ===================================================== ====== ==============================
-edge   layer ports                                                 pins   span (um, from the die's
-                                                                          lower-left corner)
-====== ===== ===================================================== ====== ==============================
-west   M4    ``clk``, ``rst_n``, ``trk_valid``, ``trk_header``,    135    y from about 52.0 to 110.3,
-             ``trk_last``, ``trk_data``, ``trk_ovf_event``,               between the event buffers
-             ``trk_ovf_cone``
-north  M5    ``vtx_valid``, ``vtx_tag``, ``vtx_z``, ``vtx_zvar``   41     x from 79.9 to 121.1, between
-                                                                          the lane 0 tables
-east   M4    ``res_valid``, ``res_empty``, ``res_cone``,           66     y from about 89.2 to 157.1,
-             ``res_pass``, ``res_sum``, ``res_order``                     above the lane 1 likelihood
-                                                                          table
-south  M5    ``hclk``, ``hresetn``, ``ahb_sel``, ``ahb_trans``,    99     x from 79.9 to 180.9, between
-             ``ahb_write``, ``ahb_size``, ``ahb_burst``,                  the lane 1 tables
-             ``ahb_prot``, ``ahb_ready``, ``ahb_addr``,
+====== ===== ===================================================== ====== ================ ================
+edge   layer ports                                                 pins   region           pin centres
+====== ===== ===================================================== ====== ================ ================
+west   M4    ``clk``, ``rst_n``, ``trk_valid``, ``trk_header``,    135    51.98 to 110.28, 78.20 to 91.07
+             ``trk_last``, ``trk_data``, ``trk_ovf_event``,               between the
+             ``trk_ovf_cone``                                             event buffers
+north  M5    ``vtx_valid``, ``vtx_tag``, ``vtx_z``, ``vtx_zvar``   41     79.88 to 121.15, 98.08 to 101.92
+                                                                          between the
+                                                                          lane 0 tables
+east   M4    ``res_valid``, ``res_empty``, ``res_cone``,           66     89.16 to 157.11, 89.24 to 95.48
+             ``res_pass``, ``res_sum``, ``res_order``                     above the lane 1
+                                                                          likelihood table
+south  M5    ``hclk``, ``hresetn``, ``ahb_sel``, ``ahb_trans``,    99     79.88 to 180.92, 99.13 to 108.54
+             ``ahb_write``, ``ahb_size``, ``ahb_burst``,                  between the
+             ``ahb_prot``, ``ahb_ready``, ``ahb_addr``,                   lane 1 tables
              ``ahb_wdata``, ``ahb_readyout``, ``ahb_resp``,
              ``ahb_rdata``
-south  M5    ``scan_en``, ``scan_mode``, ``scan_in``,              34     x from 38.4 to 57.2, between
-             ``scan_out``                                                 ``u_buf_b`` and the lane 1
+south  M5    ``scan_en``, ``scan_mode``, ``scan_in``,              34     38.41 to 57.16,  51.52 to 54.68
+             ``scan_out``                                                 between
+                                                                          ``u_buf_b`` and
+                                                                          the lane 1
                                                                           beamspot table
-====== ===== ===================================================== ====== ==============================
+====== ===== ===================================================== ====== ================ ================
 
 ``res_order`` is 40 bits wide at the built ``CONE_TRACKS`` of 10, so the
 east edge holds 66 pins and the block 375.
@@ -135,9 +145,12 @@ Routing over the block
 ----------------------
 
 Inside the block, M1 carries the cells and, with M2, their supply rails.
-Signals route on M2 to M7 and clocks on M4 to M7, and M5 to M7 also carry
-grid straps. M8 and M9 carry only the block's grid. Run F2 routed 512,684 um
-of signal wire on M2 to M7 and none on M8 or M9.
+Signals route on M2 to M7, and M5 to M7 also carry grid straps. M8 and M9
+carry only the block's grid. Run F9 routed 523,607 um of signal and clock
+wire on M2 to M7 and none on M8 or M9. The flow steers clocks to M4 to M7 at
+global routing, but the detailed router still places 14.2 mm of the 31.4 mm
+of clock wire on M2 and M3, where nine pieces in ten are shorter than
+1.4 um.
 
 The abstract obstructs M1 to M8 over the whole die. M9 holds only the
 supply pins and is left open around them, so that the top's grid can reach
@@ -148,35 +161,59 @@ reach the pins from outside the edge, on the pin's own layer.
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's only supply pins, both on M9. The M9
-straps run vertically, 1.6 um wide, a ``VDD`` and ``VSS`` pair 1.6 um apart
-every 20 um, with an offset of 4.0 um in ``flow/pdn.tcl``. The M8 straps
-beneath them have the same width and pitch and run horizontally. They are
-not pins. The lower straps and the SRAM grids are described in
-:doc:`specification`, section Floorplan.
+``VDD`` and ``VSS`` are the block's only supply pins. Each is ten vertical
+M9 straps, 1.6 um wide and 20 um apart, running from y = 2.151 to 160.119 um.
+The first ``VSS`` strap spans x = 5.36 to 6.96 um and the first ``VDD`` strap
+x = 8.56 to 10.16 um, so each pair stands 1.6 um apart. The M8 straps beneath
+them have the same width and pitch and run horizontally. They are not pins.
+The lower straps and the SRAM grids are described in :doc:`specification`,
+section Floorplan.
 
 The top's grid must connect to every M9 strap of both nets. It can do so from
 the layer above (V9 to straps on Pad across the block) or by continuing the
-block's M9 straps at the same positions beyond the edge. The block has one
+block's M9 straps at the same positions to beyond the edge. The block has one
 voltage domain and is always on. The netlist ``melaleuca_ipt_pg.v`` carries
 the supply connections that the top's LVS needs.
+
+The block's power is measured at TT on the final netlist with its extracted
+parasitics, with the activity of the testbench's workload (idle pattern 1 in
+16, 7,018.7 ns) at the signed-off periods. The activity comes from a
+simulation without cell delays, so glitch power is left out. The SRAMs are
+taken at the power of their Liberty view (about 2.99 mW each) plus 1.5 mW
+each, the specification's SRAM figure for IR drop, which the sign-off
+configuration adds to every SRAM instance.
+
+================================= ==================
+part                              power at TT
+================================= ==================
+SRAMs, six                        26.93 mW, estimate
+clock network and clock gates     4.42 mW
+registers                         1.72 mW
+other logic                       1.45 mW
+block                             34.52 mW, estimate
+================================= ==================
+
+Leakage is 1.01 mW of the total.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification limits the static IR drop to 2.5% on each rail, from the
 supply to the cells. The block's own drop is measured at TT (0.7 V) from its
-M9 pins to its cells, with every M9 pin shape held at the supply, the
-workload's activity (34.52 mW in all in F8) and each SRAM taken at 1.5 mW. Drops at
-the two levels add, so the top's grid may drop only the remainder between
-its supply and the block's M9 pins.
+M9 pins to its cells, with every M9 pin shape held at the supply and each
+instance at its power above, the SRAMs at about 4.49 mW each. Drops at the
+two levels add, so the top's grid may drop only the remainder between its
+supply and the block's M9 pins. The drops are estimates, since they rest on
+the SRAM power.
 
-===== ======================= =========================== ======
-rail  inside the block        left to the top (of 2.5%)   run
-===== ======================= =========================== ======
-VSS   1.59% (11.1 mV)         0.91% (about 6.4 mV)        F8
-VDD   1.66% (11.6 mV)         0.84% (about 5.9 mV)        F8
-===== ======================= =========================== ======
+===== ======================= ================================== ===========================
+rail  inside the block        worst cell (x, y in um)            left to the top (of 2.5%)
+===== ======================= ================================== ===========================
+VDD   1.66% (11.6 mV)         ``clk_leaf_buffer_12``             0.84% (about 5.9 mV)
+                              (57.51, 2.43)
+VSS   1.59% (11.1 mV)         ``clkbuf_2_3_0_clk_trunk_2_regs``  0.91% (about 6.4 mV)
+                              (121.50, 102.06)
+===== ======================= ================================== ===========================
 
 A strap that the top leaves unconnected, or feeds from one end only, raises
 the block's own drop above these figures.
@@ -201,30 +238,30 @@ Clock insertion and port budgets
 
 Each clock enters at its pin and feeds its own tree, and the pipeline
 registers of ``clk`` sit behind clock gates (:doc:`specification`, section
-Clocking). The mean insertion delay from the pin to the registers is as
-follows.
+Clocking). The insertion delay below is the arrival of the rising edge at
+the clock pins of the registers (the SRAMs left out), midway between early
+and late, as the sign-off timing measured it at each corner with extracted
+parasitics and each clock pin driven by a ``BUFx4_ASAP7_75t_R``.
 
-========= ================= =========== =====================================
-clock     SS                TT          FF
-========= ================= =========== =====================================
-``clk``   331.8 ps (F2)     253.7 ps    205.2 ps (C2, placed database,
-                            (R4, F3)    estimated wires)
-``hclk``  193.4 ps (C2,     126.8 ps    112.9 ps (C2, placed database,
-          placed database,  (R4, F3)    estimated wires)
-          estimated wires)
-========= ================= =========== =====================================
-
-Run F2 recorded the extracted insertion at SS only. The Liberty views give
-the insertion of both clocks at all three corners for the hand-off database.
+========= ====== ========== ========================
+clock     corner mean       registers, first to last
+========= ====== ========== ========================
+``clk``   SS     325.8 ps   273.2 to 364.4 ps
+``clk``   TT     246.1 ps   208.4 to 274.2 ps
+``clk``   FF     201.6 ps   172.3 to 223.5 ps
+``hclk``  SS     177.6 ps   165.9 to 193.9 ps
+``hclk``  TT     130.1 ps   121.1 to 142.1 ps
+``hclk``  FF     104.6 ps   96.9 to 114.4 ps
+========= ====== ========== ========================
 
 The SDC counts every port budget from the mean arrival of the port's clock
 at the block's registers, not from the clock pin. Each input and output
 delay is set with ``-reference_pin`` on the register clock pin nearest that
 mean, so an input budget of 613 ps means that the data must reach the pin no
-later than 613 ps after the clock edge reaches the block's registers, which
-is 331.8 ps after it reaches ``clk`` at SS (F2). Every register on a port
-path lies within 29.0 ps of its clock's mean for ``clk`` and 14.0 ps for
-``hclk`` (F2, limits 47.15 ps and 200 ps).
+later than 613 ps after the clock edge reaches the block's registers, one
+mean insertion delay after it reaches ``clk``. The registers on port paths
+lie close to that mean, as the port offsets in `Timing inside the block`_
+show.
 
 The budgets therefore hold at the top only if the block's registers are
 clocked together with the registers outside that launch and capture its
@@ -234,11 +271,12 @@ carries that delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs on both clock pins, which OpenROAD's clock tree synthesis reads for a
 macro unless it is run with ``-no_insertion_delay``. A top that clocks the
 block's pin together with its own registers moves the block's registers
-331.8 ps late at SS. The result outputs then keep only about 48 ps of their
-380 ps outside, and the inputs need about 332 ps of hold delay. The block's insertion delay also scales
-between corners unlike the top's own tree (331.8 ps at SS in F2 against
-205.2 ps at FF in C2), so a balance made at one corner leaves skew at the
-others, which the top times with the Liberty of each corner.
+late by the mean insertion delay. At SS the result outputs then keep only
+about 54 ps of their 380 ps outside, and the inputs need about 326 ps of
+hold delay. The block's insertion delay also scales between corners unlike
+the top's own tree (it shrinks by 38% from SS to FF for ``clk``), so a
+balance made at one corner leaves skew at the others, which the top times
+with the Liberty of each corner.
 
 The budgets of the ``func`` mode are these (``constraints/func.sdc``).
 
@@ -298,10 +336,51 @@ pins                                           arcs                             
 Each arc runs from the clock pin, so it already contains the insertion delay
 to its register and the register's offset from the mean. The arcs contain no
 clock uncertainty and no OCV derate, which ``write_timing_model`` leaves
-out, so the top applies its own. Setup and hold values, clock-to-output
-delays and pin capacitances are to be read from
-``build/views/melaleuca_ipt_SS.lib``, ``_TT.lib`` and ``_FF.lib``. None has
-been recorded from a run yet.
+out, so the top applies its own. Setup and hold values and clock-to-output
+delays are to be read from ``build/views/melaleuca_ipt_SS.lib``, ``_TT.lib``
+and ``_FF.lib``. The clock pins carry the following figures (rising edge),
+which are estimates like the files that hold them.
+
+======== ====== =============== ======================= =======================
+clock    corner pin capacitance ``min_clock_tree_path`` ``max_clock_tree_path``
+======== ====== =============== ======================= =======================
+``clk``  SS     2.61 fF         256.5 ps                363.8 ps
+``clk``  TT     2.79 fF         197.3 ps                282.1 ps
+``clk``  FF     3.06 fF         164.1 ps                244.5 ps
+``hclk`` SS     14.90 fF        128.4 ps                161.9 ps
+``hclk`` TT     15.26 fF        99.6 ps                 124.4 ps
+``hclk`` FF     15.82 fF        82.9 ps                 103.7 ps
+======== ====== =============== ======================= =======================
+
+These arcs count from an undriven clock pin, while the insertion delays
+above include the ``BUFx4_ASAP7_75t_R`` that the SDC puts on each clock pin.
+At SS that driver adds about 10 ps to the mean arrival of ``clk`` (315.6 ps
+without it) and about 33 ps to that of ``hclk`` (144.5 ps without it),
+because the ``hclk`` pin loads the driver about six times as heavily. The
+top's own driver and wire to each pin add to the Liberty's figures in the
+same way.
+
+Timing inside the block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off timing of the final database, with extracted parasitics, 5% OCV
+and the uncertainties above, gave these worst slacks in the ``func`` mode.
+The port offset is the largest distance of a register on a port path from
+its clock's mean arrival, which sign-off limits to 47.15 ps for ``clk`` and
+200 ps for ``hclk``.
+
+====== ============ ========== ====================== =======================
+corner setup        hold       port offset, ``clk``   port offset, ``hclk``
+====== ============ ========== ====================== =======================
+SS     +5.5 ps      +12.5 ps   36.6 ps                16.2 ps
+TT     +109.9 ps    +11.1 ps   26.2 ps                11.9 ps
+FF     +161.5 ps    +2.4 ps    21.4 ps                9.7 ps
+====== ============ ========== ====================== =======================
+
+The worst setup path at SS runs from ``u_buf_b/fresh`` to
+``u_replay/u_check_data``. The worst hold path at FF runs from the port
+``scan_in[0]`` to the scan input of the reset synchronizer ``u_rst_sync``,
+so it depends on the 0 ps minimum input delay of that port.
 
 Resets
 ------
@@ -337,9 +416,11 @@ the testbench applies resets of one and two cycles across table accesses.
 At power-up both resets must be low together with both clocks running, since
 the synchronizers between the domains are cleared by neither reset and take
 their state from registers that are. The four-state simulation of the final
-netlist (run F2) holds ``rst_n`` low for 24 ``clk`` cycles and ``hresetn`` for
-6 ``hclk`` cycles and finds no unknown control output afterwards. Shorter
-power-up resets have not been simulated.
+netlist holds ``rst_n`` low for 24 ``clk`` cycles and ``hresetn`` for 6
+``hclk`` cycles, and every control output (``trk_ovf_event``,
+``trk_ovf_cone``, ``res_valid``, ``ahb_readyout`` and ``ahb_resp``) stays
+known for the 96 cycles observed afterwards. Shorter power-up resets have not
+been simulated.
 
 No port accepts a transfer while the logic behind it is in reset. The
 overflow strobes and ``res_valid`` stay low while the ``clk`` domain is in
@@ -407,37 +488,48 @@ registers, so no chain mixes the clocks and each chain shifts on its own
 clock. The ``clk`` registers are cut into 15 slices from west to east, which
 differ by at most one register, and each slice runs up and back so that both
 of its ends lie at the south edge. No chain ends on the first stage of a
-synchronizer. The longest chain holds 564 registers (F2), and the scan shift
-simulation of the final netlist shifted 628 cycles at 5.0 ns through every
-chain (F2). The length of each chain was not recorded in F2. ``SDFH`` has
-only an inverted output, so every register inverts, and the tester must take
-the inversion count of each chain from the netlist.
+synchronizer. ``SDFH`` has only an inverted output, and the chains hold no
+other inverter, so a chain of odd length delivers at ``scan_out`` the
+complement of the bits shifted in. The chains of the final netlist are these.
 
-Shifting is timed by the ``shift`` mode at 5.0 ns (F2: setup +670 ps). Since
-``scan_mode`` is not read, capture is the functional logic and is timed by
-the ``func`` mode.
+===================================== ======== ========= =====================
+chains                                clock    registers ``scan_out``
+===================================== ======== ========= =====================
+1, 2, 4 to 6, 8 to 10, 12 to 14       ``clk``  564 each  as shifted in
+0, 3, 7, 11                           ``clk``  563 each  inverted
+15                                    ``hclk`` 393       inverted
+===================================== ======== ========= =====================
 
-Estimates
----------
+The 16 chains hold all 8,849 registers. The scan shift simulation of the
+final netlist shifted 628 cycles at 5.0 ns (the longest chain and 64 more)
+through every chain, and each chain delivered its pattern after as many
+cycles as it has registers, with the polarity above.
 
-The following figures and views rest on an estimate.
+Shifting is timed by the ``shift`` mode at 5.0 ns, in which sign-off found
+setup +730.8 ps at SS and hold +2.4 ps at FF. Since ``scan_mode`` is not
+read, capture is the functional logic and is timed by the ``func`` mode.
 
-* The SRAM macros have a typical Liberty view only (218 ps clock to output),
-  which every corner reads. Every Liberty view of the block, and every slack
+Estimates and open items
+------------------------
+
+The following figures and views rest on an estimate, or were not checked.
+
+* The SRAM macros have a typical Liberty view only (218 ps clock to output
+  in the kit's view), which every corner reads. Every Liberty view of the block, and every slack
   inside the block on a path through an SRAM, is an estimate. Sign-off
   derates the SRAMs by 10% to allow for it.
-* The macro power (26.93 mW of the 34.09 mW at TT in F2) comes from that
-  Liberty, and the IR drop takes each SRAM at 1.5 mW.
+* The SRAMs' power comes from the same Liberty view with the added
+  allowance (see `Power`_), so the block's power and IR drop are estimates.
 * The SRAMs are black boxes in DRC and LVS. The kit has no layout for them,
   so the GDS holds empty cells of their names, and LVS takes them from their
-  LEF. The top's DRC and LVS see them the same way.
+  LEF. The top's DRC and LVS see them the same way. The kit has no LVS deck,
+  so LVS traced the GDS's metal and vias to the cells' pins and extracted no
+  device. The DRC deck ran on 72 of the die's 357 windows.
 * The SRAMs are simulated with the project's own models in ``sim/``, because
   the kit's models are stubs or OR their writes.
-* The insertion delays of run C2 quoted above were measured on the placed
-  database with estimated wires.
-* Hold inside the block is thin at FF: +2.4 ps in F8 (+11.1 at TT, +12.5
-  at SS), on the path from the port ``scan_in[0]`` to the reset
-  synchronizer's scan input, and setup at SS is +5.5 ps. Timed alone, with the
-  Liberty's port figures, the top sees none of that margin's inside paths;
-  a flat timing run of the top with the block's netlist and SPEF shows
-  whether the top's own clock and extraction take it below zero.
+* Timed alone, with the Liberty's port figures, the top sees none of the
+  block's inside paths, among them the thin hold path at FF (see `Timing
+  inside the block`_). A flat timing run of the top with the block's netlist
+  and SPEF shows whether the top's own clock and extraction take them below
+  zero. Such a run has not been made.
+
