@@ -833,3 +833,32 @@ With the pin order of ``0ff5f07``, two builds from empty folders at a
 fixed thread count (8) gave the same databases; before it, F5 and F6 had
 differed from the floorplan on (Pin order and rebuilds).
 
+hclk port skew
+--------------
+
+The ``hclk`` port skew rose from 7.5 ps in F7 to 16.2 ps in F8 and F9
+(limit 200 ps). It is set from the late side by the 28 ungated ``hclk``
+registers (the AHB state registers and ``u_hrst_sync/reset``), which the
+tree builder clocks on a branch of their own (``hclk_regs``) behind delay
+buffers that match it to the clock-gate branches. In F9 it put five
+``BUFx12f`` there, where two rebuilds of F7's flow (``f5361a6``, to the tree
+at 4 threads) put four, and each adds about 17 ps at SS. The registers and
+the ``hresetn``, ``ahb_readyout`` and ``ahb_resp`` pins did not move (the
+registers by less than 3.5 um). The pin sort of ``0ff5f07`` moved bus bits
+by at most 2.9 um, which gave a different placement and tree of the 15
+``hclk`` clock gates. The builder's estimate of the latest gated branch rose
+from 206.9 ps (``u_write_data``) to 213.3 ps (``u_phase``), and the fifth
+buffer followed. So the change is a step in the builder's buffer count, not
+an effect of the pin order as such. F7's own databases were deleted, so its
+tree was not read; the figures of the rebuilds and F9 are at SS on the tree
+stage's estimated wires.
+
+================================== ============= ==========
+figure (SS, tree stage)            F7's flow     F9
+================================== ============= ==========
+delay buffers ahead of hclk_regs   4             5
+ungated registers, mean arrival    190.0 ps      207.5 ps
+gated registers, mean arrival      187.7 ps      192.1 ps
+latest register from the mean      +6.0 ps       +16.8 ps
+port skew at the tree stage        6.0 ps        16.8 ps
+================================== ============= ==========
