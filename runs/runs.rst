@@ -24,7 +24,9 @@ the ECO stage and what follows at ``963bd05``; P13 to F8 is run F8, a
 clean rebuild of commit ``0ff5f07`` (pins in index order) through the
 route, with the ECO stage and what follows at ``32e1b0d``; F9 is run F9,
 a clean rebuild of ``32e1b0d`` whose every stage is bit-identical to F8's
-(its P, C, G, R and E rows equal F8's and are not repeated). The TNS of R5
+(its P, C, G, R and E rows equal F8's and are not repeated). X rows are the
+functional ECO of ``eco.rst`` on F9's final database, with the patched RTL
+of ``eco/threshold.patch`` (their DRC count is the deck's). The TNS of R5
 to R9 was not kept, and the ECO reruns F4b and F5b are in
 ``closure.rst``.
 
@@ -88,6 +90,8 @@ R9    7603fbc    routed             +5.5               -0.7      0          0   
 E9    7603fbc    ECO                +5.5      0        +2.4      0          0     18,266     closure.rst
 F8    7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     closure.rst
 F9    7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     closure.rst
+X3    eco patch  ECO, sign-off      +5.5      0        +2.0      0          15    18,276     eco.rst
+X6    eco patch  ECO, sign-off      +5.5      0        +2.0      0          15    18,276     eco.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
