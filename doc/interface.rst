@@ -162,7 +162,7 @@ Wait states and responses
 ============================================ ===================================
 transfer                                     response
 ============================================ ===================================
-``ID``, ``CTRL``, ``STATUS`` read           OKAY, no wait state
+``ID``, ``CTRL``, ``STATUS`` read            OKAY, no wait state
 write to ``ID``, ``STATUS`` or a counter     ERROR
 ``CTRL`` write without ``COMMIT``            OKAY, one wait state
 config read                                  OKAY, no wait state

@@ -19,10 +19,10 @@ The sign-off command runs the bench once for each entry of ``design.json``.
 ===================================== ================================================
 run                                   content
 ===================================== ================================================
-``+test=workload +case=workload       twelve full events back to back; prints
-+idle=16``                            ``FIGURE latency_cycles`` and ``event_cycles``
-``+test=workload +case=workload       the same expected file with one idle cycle in
-+idle=4``                             four, so identical results at identical word
+``+test=workload +case=workload``     twelve full events back to back; prints
+``+idle=16``                          ``FIGURE latency_cycles`` and ``event_cycles``
+``+test=workload +case=workload``     the same expected file with one idle cycle in
+``+idle=4``                           four, so identical results at identical word
                                       counts are checked
 ``+case=cones +idle=burst``           odd, empty and headerless cones (DR-4, DR-13)
 ``+case=saturation``                  DR-14, both saturation limits, ties, sums
