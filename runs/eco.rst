@@ -112,6 +112,9 @@ X5    as X3, with keepout boxes at held line      0             the same 24 mark
       ends on M2 and M3 near the new cells, and                 (19 corner spacing)
       again with ``-clean_patches``
 X6    as X3, ``make eco-final`` of ``2cf501f``    0             as X3
+X7    as X6, then a blockage over each of the     4 to 5 after  not run
+      18 markers beside a held net                9 passes,
+                                                  stopped
 ===== =========================================== ============= ===============================
 
 In X1 the new cells' pins were reached only through held wires
@@ -130,7 +133,9 @@ net ordinary, finds them (``eco/check.tcl``), and so does sign-off::
    FAIL  routing fail rules/Corner_Spacing/M2: 6 ... _003808_ and _044070_ at 158.016 43.065 um ...
                  fail rules/Corner_Spacing/M3: 13 ...
 
-Routing the held nets as ordinary nets without guides (tried after X4)
+Closing the markers' boxes to the routed nets (X7) left the router unable to
+reach some pins (4 to 5 violations through nine passes), and it was
+stopped. Routing the held nets as ordinary nets without guides (tried after X4)
 made the router take up the whole block again (24 GB, 554 violations at
 30% of the first pass), so it was stopped. The corner-spacing markers of
 the ECO are the open item (``signoff/pending``).
