@@ -1,8 +1,9 @@
 import os
-import re
 
 import odb
 from openroad import Design, Tech
+
+from held_wires import def_patches, hold, wire_shapes
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 threads = os.environ["NUM_CORES"]
@@ -24,24 +25,7 @@ rerouted = {name[1:-1] if name.startswith("{") else name for name in rerouted}
 
 released = []
 
-# the patches that the router added to a wire stand in the def as rectangles off a point
-patches = {}
-with open(os.environ["INPUT"]) as text:
-    net = None
-    in_nets = False
-    for line in text:
-        if line.startswith("NETS "):
-            in_nets = True
-        elif line.startswith("END NETS"):
-            break
-        elif in_nets:
-            if line.startswith("    - "):
-                net = line.split()[1]
-            match = re.search(r"(?:NEW|ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
-            if match:
-                layer, x, y, dx1, dy1, dx2, dy2 = match.groups()
-                x, y = int(x), int(y)
-                patches.setdefault(net, []).append((layer, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2)))
+patches = def_patches(os.environ["INPUT"])
 
 # the router reaches a cell's pins through v1 and m2 over the cell, so a net with a shape on
 # m1, v1 or m2 over a new cell is routed again as well; clock nets are never routed again, since
@@ -66,28 +50,8 @@ def over_new_cell(layer, x1, y1, x2, y2):
     return False
 
 
-def wire_shapes(wire):
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    found = []
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            shape = piece.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = shape.getViaXY()
-                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                found.append(("via", via, x, y, layers, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-            else:
-                found.append(("box", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return found
-
-
 # every other net keeps its wires as special wiring with the same shapes, so that the router
-# leaves it as it is and routes only the changed nets; note that it then checks no corner spacing
-# against those wires (runs/eco.rst)
+# leaves it as it is and routes only the changed nets (eco/held_wires.py: boxes with flush ends)
 held = 0
 shapes = 0
 over_cells = 0
@@ -113,15 +77,7 @@ for net in block.getNets():
         released.append(name)
         over_cells += 1
         continue
-    swire = odb.dbSWire_create(net, "ROUTED")
-    for item in found + extra:
-        if item[0] == "via":
-            odb.dbSBox_create(swire, item[1], item[2], item[3], "NONE")
-        else:
-            odb.dbSBox_create(swire, item[1], *item[2:], "NONE")
-        shapes += 1
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
+    shapes += hold(net, found + extra)
     held += 1
 with open(os.environ["OUTPUT"] + ".released", "w") as output:
     for name in released:
