@@ -15,7 +15,7 @@ ECO_INPUTS_1_synth := $(ECO)/src.stamp flow/config.mk
 ECO_INPUTS_cones := $(ECO)/1_synth.v $(FLOW)/1_synth.v eco/cones.tcl eco/cells.tcl flow/libraries.tcl
 ECO_INPUTS_6_1_place := $(FLOW)/final.odb $(ECO)/cones.txt eco/apply.tcl eco/cells.tcl
 ECO_INPUTS_6_2_fill := $(ECO)/6_1_place.odb eco/fill.tcl
-ECO_INPUTS_6_final := $(ECO)/6_2_fill.def $(FLOW)/final.def eco/route.py eco/splice.py eco/final.tcl eco/check.tcl \
+ECO_INPUTS_6_final := $(ECO)/6_2_fill.def $(FLOW)/final.def eco/route.py eco/held_wires.py eco/splice.py eco/final.tcl eco/check.tcl \
   flow/libraries.tcl
 
 .PHONY: eco-src eco-synth eco-place eco-final eco-own eco-views ci-eco own-eco-thresholds
