@@ -21,11 +21,11 @@ melaleuca_ipt_eco,core_area_um2,31353.7
 melaleuca_ipt_eco,die_area_um2,32912.3
 melaleuca_ipt_eco,excepted_endpoints,1008
 melaleuca_ipt_eco,exceptions,12
-melaleuca_ipt_eco,hold_slack_ns,0.001954
+melaleuca_ipt_eco,hold_slack_ns,0.002454
 melaleuca_ipt_eco,max_delays_ns,0.943
 melaleuca_ipt_eco,period_ns,0.943
-melaleuca_ipt_eco,power_mw,34.5178
+melaleuca_ipt_eco,power_mw,34.5176
 melaleuca_ipt_eco,setup_slack_ns,0.00546
 melaleuca_ipt_eco,synth_cells,66471
 melaleuca_ipt_eco,timed_endpoints,38174
-melaleuca_ipt_eco,wire_length_um,524206
+melaleuca_ipt_eco,wire_length_um,524201
