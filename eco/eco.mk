@@ -124,27 +124,9 @@ ci-eco: eco-src
 	cd $(ECO_SRC) && python3 tests/test_model.py
 	signoff run signoff/melaleuca_ipt_eco.toml --only design,bench --out build/signoff-ci-eco
 
-# the cause of the corner-spacing markers of runs X3 to X7, shown on the flow's own gcd design: a
-# window of nets routed again with the rest held as special wiring, its boxes of shape type NONE (as
-# X3 to X7 held them) and COREWIRE (as eco/route.py holds them now), each spliced back and checked
-# with every net a plain net; it fails unless NONE adds corner-spacing markers and COREWIRE none.
-# The gcd flow runs in an environment of its own, since flow/config.mk exports the block's settings
-HELD := $(ECO)/held_ends
-HELD_DEF := $(HELD)/gcd/results/asap7/gcd/base/6_final.def
-.PHONY: eco-held-ends
-eco-held-ends:
-	rm -rf $(HELD)
-	mkdir -p $(HELD)/start $(HELD)/NONE $(HELD)/COREWIRE
-	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) $(MAKE) -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(CURDIR)/$(HELD)/gcd NUM_CORES=4 finish > $(HELD)/gcd.log 2>&1 || (tail -30 $(HELD)/gcd.log; false)
-	INPUT=$(HELD_DEF) REPORT=$(HELD)/start/check.rpt openroad -no_init -no_splash -exit eco/held_ends/check.tcl \
-	  > $(HELD)/start/check.log 2>&1 || (tail -30 $(HELD)/start/check.log; false)
-	for shape in NONE COREWIRE; do \
-	  INPUT=$(HELD_DEF) OUT=$(HELD)/$$shape SHAPE=$$shape openroad -python -no_init -no_splash -exit \
-	    eco/held_ends/scratch.py > $(HELD)/$$shape/scratch.log 2>&1 || { tail -30 $(HELD)/$$shape/scratch.log; exit 1; }; \
-	  grep '^held ends' $(HELD)/$$shape/scratch.log; \
-	  python3 eco/splice.py $(HELD)/$$shape/placed.def $(HELD)/$$shape/scratch.def $(HELD_DEF) $(HELD)/$$shape/spliced.def || exit 1; \
-	  INPUT=$(HELD)/$$shape/spliced.def REPORT=$(HELD)/$$shape/check.rpt openroad -no_init -no_splash -exit \
-	    eco/held_ends/check.tcl > $(HELD)/$$shape/check.log 2>&1 || { tail -30 $(HELD)/$$shape/check.log; exit 1; }; \
-	done
-	python3 eco/held_ends/compare.py $(HELD)
+
+# the eco's changes by name, written to runs/eco_changes.txt with the run that made them
+ECO_RUN ?= unnamed
+.PHONY: eco-changes
+eco-changes:
+	python3 eco/changes_record.py $(ECO) $(ECO_RUN) runs/eco_changes.txt

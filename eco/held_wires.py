@@ -2,9 +2,9 @@
 
 The router reads a special wire box as a path along its centre line. A box of shape type NONE gets
 an extension of half its width at both ends, so a held line end or patch stood 9 nm longer on M2
-and M3 than drawn, and its true corners were hidden from the corner-spacing rule (runs/eco.rst, the
-corner-spacing markers; ``make eco-held-ends`` shows it). Any other shape type is read with flush
-ends, the box as it is drawn, so held boxes are COREWIRE.
+and M3 than drawn, and its true corners were hidden from the corner-spacing rule (runs/eco.rst, cause
+of the corner-spacing markers). Any other shape type is read with flush ends, the box as it is
+drawn, so held boxes are COREWIRE.
 """
 import re
 
