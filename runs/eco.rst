@@ -10,10 +10,10 @@ is ``eco/threshold.patch``, which ``make eco-src`` applies to a copy in
 (``build/flow/final.odb``) and writes ``build/eco/6_final.odb`` and its GDS.
 Its sign-off configuration is ``signoff/melaleuca_ipt_eco.toml``.
 
-All runs below started from the final database of run F9 (commit
-``32e1b0d``, bit-identical to F8's) at 8 threads. Run X6 is ``make
-eco-final`` of the scripts of commit ``2cf501f``, which route as in X3; it is the ECO
-database that ``signoff/pending`` and the README describe.
+Runs X1 to X7 started from the final database of run F9 (commit
+``32e1b0d``, bit-identical to F8's) at 8 threads. Run X8 is the ECO that
+run F10 made on its own rebuild of that database, which is again
+bit-identical. X8 is release 1.2.
 
 Cones
 -----
@@ -48,19 +48,19 @@ Bounds
 
 The configuration's own targets were set from the cones before run X6:
 
-============== ===== ====================================================== ======
-figure         bound from                                                   X6
-============== ===== ====================================================== ======
-cells_moved    0     every start cell is locked                             0
-cells_added    181   cells of the new cone                                  181
-cells_removed  102   cells of release 1.1's cone in its synthesized netlist 87
-nets_rerouted  748   nets of the new cone (181 + 103 leaves), the old       531
+============== ===== ====================================================== ====== ======
+figure         bound from                                                   X6     X8
+============== ===== ====================================================== ====== ======
+cells_moved    0     every start cell is locked                             0      0
+cells_added    181   cells of the new cone                                  181    181
+cells_removed  102   cells of release 1.1's cone in its synthesized netlist 87     87
+nets_rerouted  748   nets of the new cone (181 + 103 leaves), the old       531    528
                      cone's 102 outputs, and two nets over each new cell
-============== ===== ====================================================== ======
+============== ===== ====================================================== ====== ======
 
 The last allowance is for held nets whose wires lie on M1, V1 or M2 over a
 new cell. The router reaches a cell's pins there, so those nets are routed
-again (154 in X6, 0.85 a cell).
+again (154 in X6 and X8, 0.85 a cell).
 
 The incremental route
 ---------------------
@@ -120,11 +120,10 @@ X7    as X6, then a blockage over each of the     4 to 5 after  not run
 In X1 the new cells' pins were reached only through held wires
 (shorts on M2 beside new cells). Releasing the nets over the new cells
 routed clean. X2 routed 13 clock nets again as well, so X3 on keeps every
-clock net's wiring. X3 to X5 leave corner-spacing markers between a routed
-net and a held one. The router checks corner spacing against ordinary
-nets, but not against special wiring, so it never saw them. The markers
-stand at the same places in X3 and X5: each is a corner of a via pad or
-patch rectangle that the router adds at a pin access point, which the line
+clock net's wiring. X3 to X7 leave corner-spacing markers between a routed
+net and a held one, which the router never reported. The markers stand at
+the same places in X3 and X5: each is a corner of a via pad or patch
+rectangle that the router adds at a pin access point, which the line
 keepouts did not cover. ``drt::check_drc`` on the ECO database, with every
 net ordinary, finds them (``eco/check.tcl``), and so does sign-off::
 
@@ -137,86 +136,162 @@ Closing the markers' boxes to the routed nets (X7) left the router unable to
 reach some pins (4 to 5 violations through nine passes), and it was
 stopped. Routing the held nets as ordinary nets without guides (tried after X4)
 made the router take up the whole block again (24 GB, 554 violations at
-30% of the first pass), so it was stopped. The corner-spacing markers of
-the ECO are the open item (``signoff/pending``).
+30% of the first pass), so it was stopped.
+
+Cause of the corner-spacing markers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs X3 to X7 made each box of a held net's wiring a special wire box of
+shape type ``NONE``. The router does not take such a box as drawn. It reads
+each special wire box as a path along the box's centre line, the box's
+smaller side as the width (``io::Parser::getSBoxCoords``), and it gives a
+path of shape type ``NONE`` the extend end style, half its width beyond
+each end; every other shape type gets flush ends. So in the scratch session
+every held line end stood 9 nm further out on M2 and M3 than drawn, and
+every held patch rectangle 18 nm longer. Where a routed via pad or patch
+lay diagonally off a held line end, the router saw the two side by side
+and kept 18 nm of side spacing from an extension that is not drawn, while
+the drawn shapes meet corner to corner and need 20 nm
+(``LEF58_CORNERSPACING`` of M2 and M3). The markers of X3 were not measured
+against this reading, since their database was not kept. The earlier
+statement that the router checks no corner spacing against special wiring
+was wrong. It checks corner spacing against the shapes it has read, and
+those were longer than drawn.
+
+Commit ``159f802`` makes the held boxes special wiring of shape type
+``COREWIRE`` (``eco/held_wires.py``), which the router reads with flush
+ends, exactly as drawn. Vias stay as they were, since a special via is read
+as its via definition. Nothing else in the stage changed, so X6 and the ECO
+of run F10 differ only in the shape type of the held boxes. A scratch trial
+on the flow's stock ``gcd`` design, outside this repository, routed 61 nets
+again with the rest held: with ``NONE`` the check found 8 new
+corner-spacing markers, each 3 nm apart on one axis and 18 nm on the other,
+and with ``COREWIRE`` none.
+
+Run F10
+~~~~~~~
+
+Run F10 is ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean
+checkout of ``315b62a`` with an empty ``build/``. It rebuilt release 1.1's
+database bit-identical to F9's and then made the ECO on it (X8 in
+``runs.rst``). Cones, placement and fill came out as before::
+
+   eco cones: 181 cells, 103 leaf pins, 3 registers
+   eco: fillers 563 removed under the new cells, 247 added in the gaps, 414476 kept
+   eco route: 154 nets with wires over the new cells routed again too
+   eco route: 78702 nets held as special wiring (1576206 shapes), 463 nets to route
+   eco route: 0 violations left by the router
+   splice: 453 nets routed in the scratch session, 445 nets differ from the start (181 new), 87 start nets removed
+   eco check: 10 markers touch the routed nets, 0 of them beside a held net
+
+No corner-spacing marker is left. The ten markers of ``eco/check.tcl`` lie
+within single nets (metal spacing and end-of-line keepout of ``_052904_``
+on M3 and ``_047016_`` on M2). The router's own check finds the same kind
+of marker within untouched nets of release 1.1 nearby (``_009142_``,
+``clk_split_59``), and neither sign-off's deck nor its routing check
+counts them. Sign-off of the ECO configuration in F10 then gave::
+
+   PASS  frozen       7 of 7 items passed, 547 s
+   FAIL  routing      6 of 7 items passed, 1019 s
+           fail pending/*: nothing fails under the pending row melaleuca_ipt_eco:routing: remove the row
+   FAIL  drc          3 of 4 items passed, 1263 s
+           fail pending/*: nothing fails under the pending row melaleuca_ipt_eco:drc: remove the row
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL melaleuca_ipt_eco (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other group passed, and the only failures were the two pending rows
+of the corner-spacing markers, which no longer fail. Commit ``ac81465``
+removes them, and ``signoff run --release`` of the ECO configuration on F10's
+build gave ``SIGNOFF PASS`` (``release.rst``). The sign-off figures are:
+181 cells added, 87 removed, 0 resized, 0 moved, and 528 nets routed again,
+all within the bounds above. ``runs/eco_changes.txt`` names every cell and
+net, written by ``eco/changes_record.py`` from F10's build.
+
 
 Timing
 ------
 
-The timing of X3 and X6 is the same (``make eco-final``, ``flow/report.tcl``
-one corner a session, and sign-off)::
+X6 and X8 have the same worst setup path and the same worst hold path,
+``scan_in[0]`` to the scan input of ``u_rst_sync``, with every cell delay
+equal to 1.1's. The input's launch clock is the arrival at the reference
+register that the constraints take near the mean clock arrival
+(``at_mean_arrival``). In X6 the new wires beside clock nets moved clock
+arrivals by fractions of a picosecond, and the choice moved from
+``u_sorter/gen_level[2].gen_register.u_entries/q[227]`` to
+``u_replay/u_pending/q[5]``, whose arrival at FF is 0.4 ps earlier, so X6
+lost 0.45 ps of hold at FF. X8 routed its nets without the extensions that
+are not drawn, and its hold at FF is +2.45 ps, 0.06 ps more than 1.1's.
+X8's reference register was not looked up. Hold at SS is 0.08 ps lower than
+1.1's, with 12.4 ps left. ``make eco-final`` (``flow/report.tcl``, one
+corner a session) gave::
 
    timing at SS from build/eco/6_final.odb      worst slack max 5.46   worst slack min 12.40
-   timing at FF from build/eco/6_final.odb      worst slack max 161.08 worst slack min 1.95
-
-The worst hold path is still ``scan_in[0]`` to ``u_rst_sync/reset`` SI,
-with every cell delay equal to 1.1's. The input's launch clock is the arrival
-at the reference register that the constraints take near the mean clock
-arrival (``at_mean_arrival``). The ECO's new wires beside clock nets moved
-clock arrivals by fractions of a picosecond, and the choice moved from
-``u_sorter/gen_level[2].gen_register.u_entries/q[227]`` to
-``u_replay/u_pending/q[5]``, whose arrival at FF is 0.4 ps earlier. So the
-ECO takes 0.45 ps from the hold margin at FF without changing the path. No
-remedy within the ECO was tried.
+   timing at FF from build/eco/6_final.odb      worst slack max 161.58 worst slack min 2.45
 
 Before and after
 ----------------
 
-=========================== ================= ====================
-figure                      release 1.1 (F9)  ECO (X6, sign-off)
-=========================== ================= ====================
-setup at SS, TT, FF         +5.5, +109.9,     +5.5, +109.6,
-                            +161.5 ps         +161.1 ps
-hold at SS, TT, FF          +12.5, +11.1,     +12.4, +11.1,
-                            +2.4 ps           +2.0 ps
-port skew (clk)             36.6 ps           36.6 ps
-clock-pin slew at TT        21.1 ps           21.1 ps
-slew at SS, FF              260.4, 146.2 ps   260.4, 146.2 ps
-DRC                         0                 15 (corner spacing)
-routing markers             0                 19 (corner spacing)
-IR drop, VDD                1.66%             1.66%
-power                       34.52 mW          34.52 mW
-placed cells                78,622            78,716
-wire                        523,607 um        524,206 um
-=========================== ================= ====================
+The sign-off figures of release 1.1 and of the ECO, both from run F10 (the
+base database equals F9's), with X6 for comparison.
 
-Every other sign-off group of the ECO configuration passed on X3 and X6: the bench
-on the patched RTL and both netlists, equivalence with the resynthesized
-netlist, rtl against the patched copy, crossings, placement, grid, power, IR
-drop, LVS, slew and both modes at every corner. ``frozen`` failed only on the
-87 removed gates on X3, before the configuration listed them.
+=========================== ================= ================= ==================
+figure                      release 1.1 (F10) X6                release 1.2 (X8)
+=========================== ================= ================= ==================
+setup at SS, TT, FF         +5.5, +109.9,     +5.5, +109.6,     +5.5, +109.6,
+                            +161.5 ps         +161.1 ps         +161.6 ps
+hold at SS, TT, FF          +12.48, +11.10,   +12.4, +11.1,     +12.40, +11.10,
+                            +2.40 ps          +1.95 ps          +2.45 ps
+port skew (clk)             36.6 ps           36.6 ps           36.6 ps
+clock-pin slew at TT        21.1 ps           21.1 ps           21.1 ps
+slew at SS, FF              260.4, 146.2 ps   260.4, 146.2 ps   260.4, 146.2 ps
+DRC                         0                 15 (corner        0
+                                              spacing)
+routing markers             0                 19 (corner        0
+                                              spacing)
+IR drop, VDD and VSS        1.66%, 1.59%      1.66%             1.66%, 1.59%
+power                       34.52 mW          34.52 mW          34.52 mW
+placed cells                78,622            78,716            78,716
+wire                        523,607 um        524,206 um        524,201 um
+nets routed again                             531               528
+=========================== ================= ================= ==================
 
-Sign-off of X6 (``signoff run signoff/melaleuca_ipt_eco.toml --record``)
-gave, with the two pending rows::
-
-   PASS  frozen       7 of 7 items passed
-   OPEN  drc          3 of 5 items passed
-   OPEN  routing      5 of 7 items passed
-   PASS  goals        7 of 7 items passed
-   SIGNOFF OPEN melaleuca_ipt_eco (not signed off): 27 passed; open: routing, drc
-
-Its figures are the ``melaleuca_ipt_eco`` rows of ``runs/signoff.csv``
-(cells added 181, removed 87, moved 0, nets routed again 531).
+Every other group of the ECO configuration passed in X8: the bench on the
+patched RTL and both netlists, equivalence with the resynthesized netlist,
+rtl against the patched copy, crossings, placement, grid, frozen, goals,
+power, IR drop, LVS, slew and both modes at every corner.
 
 The new threshold test (``make own-eco-thresholds``) fails on release 1.1's
-final netlist, as it must, and passes on X6's::
+final netlist, as it must, and passes on the ECO's::
 
-   eco_thresholds: PASS, the run gave the expected fail        (build/own/final.v, 8 mismatches)
+   eco_thresholds: 8 result mismatches, 8 threshold items
+   eco_thresholds: PASS, the run gave the expected fail        (build/own/final.v)
    eco_thresholds: 0 result mismatches, 8 threshold items
    eco_thresholds: PASS, the run gave the expected pass        (build/own/6_final.v)
 
-The project's own checks on X6's netlist and database (``make eco-own``)
-passed: scan shift through all 16 chains (628 cycles), no unknown control
-output after reset, SLVT 13,668 of 78,716 cells (17.4%), the floorplan,
-routing layers and clock tree, the bench figures (latency 65, event 40), and
-identical results at idle patterns of 1 in 16 and 1 in 4 (1125/12/96/1/0)
-with the patched bench. ``make eco-views`` wrote every view of X6 and read
-it back (sta on the views: setup +5.5 ps, hold +12.6 ps in ``func``). The
-base configuration, now split into ``signoff/melaleuca_ipt.common.toml`` and
-its own file, still gives ``SIGNOFF PASS`` (29 passed) on F9's database.
+The project's own checks on X8's netlist and database (``make eco-own`` in
+F10) passed::
+
+   scan_shift: 8849 registers on 16 chains of 8849 scan flops, 196 s
+   scan_shift: PASS
+   x_after_reset: PASS
+   vt_share: 78716 standard cells in build/eco/6_final.odb, besides 418549 taps and fill and 6 macros
+   FIGURE slvt_cells_pct 17.4
+   check_floorplan: 0 failures
+   route_layers: PASS
+   clock_tree: PASS
+   bench_figures: 24 workload runs, PASS
+   idle 1 in 16: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   idle 1 in 4: BENCH PASS, event_cycles 40, latency_cycles 65, counts 1125/12/96/1/0
+   idle_patterns: PASS
 
 What was not run
 ----------------
 
-No clean ``make signoff`` of the ECO was run, and no ``--release`` run, so
-release 1.2 is not made. The hold margin at FF was not restored.
+F10's ``make signoff`` was terminated in its views stage (``release.rst``),
+and the views were then made by ``make views`` and ``make eco-views`` in
+its build. The release commit ``ac81465`` differs from F10's commit ``315b62a`` only in
+``signoff/pending`` and ``runs/signoff.csv``, which no stage of the build
+reads, so no second ``make signoff`` was made. The ECO configuration's
+plain sign-off of F10 failed on the two stale pending rows alone, and its
+``--release`` run at ``ac81465`` passed. The DRC deck ran on 72 of the
+die's 357 windows, as sign-off draws them.

@@ -1,11 +1,186 @@
 Releases
 ========
 
-Excerpts of the sign-off reports behind release 1.1 (commit ``32e1b0d``,
-runs F9 and F8) and release 1.0 (commit ``963bd05``, run F7). Each is the
-verdict lines of one ``signoff`` run, copied from its output; the whole
-reports were not committed. The runs are described in ``closure.rst`` (Run
-F6 to Run F9).
+Excerpts of the sign-off reports behind release 1.2 (commit ``315b62a``,
+run F10), release 1.1 (commit ``32e1b0d``, runs F9 and F8) and release 1.0
+(commit ``963bd05``, run F7). Each is the verdict lines of one ``signoff``
+run, copied from its output; the whole reports were not committed. Runs F6
+to F9 are described in ``closure.rst`` and the ECO of release 1.2 in
+``eco.rst``.
+
+Release 1.2, run F10
+--------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` on a clean checkout of
+commit ``315b62a`` with an empty ``build/``. It ran from synthesis
+through release 1.1's flow, the ECO, both sign-off configurations and the
+own checks of both databases. It was terminated in its views stage, when a
+second make of the same views, started in parallel in the same build, was
+stopped, so ``make signoff`` did not exit 0. ``make views`` and ``make
+eco-views`` then wrote and read back the views of both databases in that
+build. Release 1.1's final database came out
+bit-identical to F9's (SHA-1 ``73e0aa894f40``). The sign-off run of that
+database, ``build/signoff/full``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 67 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 132 s
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  crossings    7 of 7 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 230 s
+   PASS  equiv        6 of 6 items passed, 264 s
+   PASS  grid         7 of 7 items passed, 281 s
+   PASS  mutants      2 of 2 items passed, 493 s
+   PASS  macros       15 of 15 items passed, 682 s
+   PASS  gatesim      24 of 24 items passed, 752 s
+   PASS  lvs          7 of 7 items passed, 780 s
+   PASS  electrical   13 of 13 items passed, 886 s
+   PASS  parasitics   3 of 3 items passed, 889 s
+   PASS  slack        36 of 36 items passed, 895 s
+   PASS  corners      11 of 11 items passed, 896 s
+   PASS  power        4 of 4 items passed, 1013 s
+   PASS  rtl          7 of 7 items passed, 1454 s
+   PASS  drc          3 of 3 items passed, 1563 s
+   PASS  routing      6 of 6 items passed, 1646 s
+   PASS  ir           2 of 2 items passed, 1704 s
+   PASS  exceptions   3 of 3 items passed, 1733 s
+   PASS  constrained  19 of 19 items passed, 1734 s
+   PASS  clocks       16 of 16 items passed, 1734 s
+   PASS  sdc          21 of 21 items passed, 1734 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``signoff run signoff/melaleuca_ipt.toml --release -j 6 --out
+build/signoff/release-base`` on the same build at ``315b62a``, started once
+the final database was written, while the run went on with the ECO. The
+release commit changes no file that this configuration reads but
+``signoff/pending``, whose rows named only the ECO's configuration::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    7 of 7 items passed, 58 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 91 s
+   PASS  placement    4 of 4 items passed, 99 s
+   PASS  crossings    7 of 7 items passed, 132 s
+   PASS  grid         7 of 7 items passed, 163 s
+   PASS  equiv        6 of 6 items passed, 185 s
+   PASS  bench        16 of 16 items passed, 193 s
+   PASS  coverage     3 of 3 items passed, 247 s
+   PASS  lvs          7 of 7 items passed, 522 s
+   PASS  electrical   13 of 13 items passed, 834 s
+   PASS  parasitics   3 of 3 items passed, 836 s
+   PASS  slack        36 of 36 items passed, 840 s
+   PASS  corners      11 of 11 items passed, 841 s
+   PASS  power        4 of 4 items passed, 1382 s
+   PASS  macros       15 of 15 items passed, 1693 s
+   PASS  rtl          7 of 7 items passed, 1922 s
+   PASS  constrained  19 of 19 items passed, 1930 s
+   PASS  exceptions   3 of 3 items passed, 1930 s
+   PASS  clocks       16 of 16 items passed, 1930 s
+   PASS  sdc          21 of 21 items passed, 1931 s
+   PASS  ir           2 of 2 items passed, 2043 s
+   PASS  routing      6 of 6 items passed, 2457 s
+   PASS  gatesim      24 of 24 items passed, 2643 s
+   PASS  drc          3 of 3 items passed, 2951 s
+   PASS  mutants      2 of 2 items passed, 2998 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The sign-off run of the ECO database in F10, ``build/signoff/eco``, failed
+only on the two pending rows of the corner-spacing markers, under which
+nothing failed any more::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 116 s
+   PASS  design       14 of 14 items passed, 152 s
+   PASS  structure    7 of 7 items passed, 154 s
+   PASS  bench        16 of 16 items passed, 215 s
+   PASS  equiv        6 of 6 items passed, 309 s
+   PASS  coverage     3 of 3 items passed, 311 s
+   PASS  grid         7 of 7 items passed, 392 s
+   PASS  mutants      2 of 2 items passed, 424 s
+   PASS  placement    4 of 4 items passed, 438 s
+   PASS  macros       15 of 15 items passed, 464 s
+   PASS  crossings    7 of 7 items passed, 472 s
+   PASS  parasitics   3 of 3 items passed, 509 s
+   PASS  electrical   13 of 13 items passed, 510 s
+   PASS  slack        36 of 36 items passed, 515 s
+   PASS  corners      11 of 11 items passed, 521 s
+   PASS  frozen       7 of 7 items passed, 547 s
+   PASS  gatesim      24 of 24 items passed, 745 s
+   PASS  lvs          7 of 7 items passed, 770 s
+   PASS  power        4 of 4 items passed, 887 s
+   PASS  exceptions   3 of 3 items passed, 1005 s
+   PASS  clocks       16 of 16 items passed, 1006 s
+   PASS  constrained  19 of 19 items passed, 1006 s
+   PASS  sdc          21 of 21 items passed, 1007 s
+   FAIL  routing      6 of 7 items passed, 1019 s
+           fail pending/*: nothing fails under the pending row melaleuca_ipt_eco:routing: remove the row
+   PASS  rtl          7 of 7 items passed, 1170 s
+   PASS  ir           2 of 2 items passed, 1263 s
+   FAIL  drc          3 of 4 items passed, 1263 s
+           fail pending/*: nothing fails under the pending row melaleuca_ipt_eco:drc: remove the row
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL melaleuca_ipt_eco (not signed off): 27 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, faults, record
+
+Commit ``ac81465`` empties ``signoff/pending`` and takes F10's record into
+``runs/signoff.csv``. ``signoff run signoff/melaleuca_ipt_eco.toml --release
+-j 8 --out build/signoff/release-eco`` at that commit, on F10's build::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 67 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  design       14 of 14 items passed, 155 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  bench        16 of 16 items passed, 230 s
+   PASS  parasitics   3 of 3 items passed, 274 s
+   PASS  electrical   13 of 13 items passed, 275 s
+   PASS  slack        36 of 36 items passed, 282 s
+   PASS  placement    4 of 4 items passed, 286 s
+   PASS  corners      11 of 11 items passed, 309 s
+   PASS  crossings    7 of 7 items passed, 334 s
+   PASS  coverage     3 of 3 items passed, 336 s
+   PASS  grid         7 of 7 items passed, 352 s
+   PASS  frozen       7 of 7 items passed, 383 s
+   PASS  macros       15 of 15 items passed, 613 s
+   PASS  lvs          7 of 7 items passed, 639 s
+   PASS  exceptions   3 of 3 items passed, 954 s
+   PASS  clocks       16 of 16 items passed, 955 s
+   PASS  constrained  19 of 19 items passed, 955 s
+   PASS  sdc          21 of 21 items passed, 956 s
+   PASS  routing      6 of 6 items passed, 1258 s
+   PASS  gatesim      24 of 24 items passed, 1484 s
+   PASS  power        4 of 4 items passed, 1530 s
+   PASS  rtl          7 of 7 items passed, 1665 s
+   PASS  drc          3 of 3 items passed, 1807 s
+   PASS  mutants      2 of 2 items passed, 1825 s
+   PASS  ir           2 of 2 items passed, 1867 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Release 1.1, run F9
 -------------------

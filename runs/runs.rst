@@ -26,7 +26,10 @@ route, with the ECO stage and what follows at ``32e1b0d``; F9 is run F9,
 a clean rebuild of ``32e1b0d`` whose every stage is bit-identical to F8's
 (its P, C, G, R and E rows equal F8's and are not repeated). X rows are the
 functional ECO of ``eco.rst`` on F9's final database, with the patched RTL
-of ``eco/threshold.patch`` (their DRC count is the deck's). The TNS of R5
+of ``eco/threshold.patch`` (their DRC count is the deck's). F10 is run F10,
+a clean rebuild of ``315b62a`` whose final database of release 1.1 is
+bit-identical to F9's (its earlier rows are not repeated), and X8 is the
+ECO that F10 made on it, release 1.2. The TNS of R5
 to R9 was not kept, and the ECO reruns F4b and F5b are in
 ``closure.rst``.
 
@@ -92,6 +95,8 @@ F8    7603fbc    final, sign-off    +5.5      0        +2.4      0          0   
 F9    7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     closure.rst
 X3    eco patch  ECO, sign-off      +5.5      0        +2.0      0          15    18,276     eco.rst
 X6    eco patch  ECO, sign-off      +5.5      0        +2.0      0          15    18,276     eco.rst
+F10   7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     eco.rst, release.rst
+X8    eco patch  ECO, sign-off      +5.5      0        +2.45     0          0     18,276     eco.rst, release.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
