@@ -8,27 +8,34 @@ processor carries two instances, and both use the same views. The ports and
 their behaviour are given in :doc:`interface`, and the function in
 :doc:`specification`.
 
-This page describes release 1.1 (commit ``32e1b0d``). Its figures are from
-run F9, the clean ``make signoff`` of that commit (*Closure of the frozen
-RTL*, section Run F9), unless marked otherwise. Figures marked as estimates
-rest on the typical-only Liberty of the SRAMs.
+This page describes release 1.2 (commit ``ac81465``), made as a functional
+ECO on release 1.1's final database (*Functional ECO of release 1.2*).
+Release 1.2 differs from 1.1 only in the combiner's threshold test of
+``res_pass``, which is now exclusive ("greater than").
+
+The figures on this page are from run F10, the ``make signoff`` of commit
+``315b62a``, and were measured on its ECO database
+(``build/eco/6_final.odb``) by F10's sign-off of that database, its own
+checks and the read-back of its views, unless marked otherwise. Figures
+marked as estimates rest on the typical-only Liberty of the SRAMs.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final database into
-``build/views/`` and reads each one back with the tool that takes it. The
-target is defined in ``flow/views.mk``, with its scripts in ``flow/views/``.
-It never starts the flow, so ``make final`` (or ``make signoff``) must have
-built ``build/flow/final.odb`` and ``build/flow/final.gds`` first.
-``VIEWS_ODB`` and ``VIEWS_GDS`` name another database and GDS, and
-``VIEWS=DIR`` another output folder. ``VIEWS_PARASITICS=placement`` replaces
-extraction with the placement estimate to try the target on an unrouted
-database, and views made that way are never handed off. Logs are kept in
-``build/views/logs/``.
+The hand-off views of release 1.2 are written from the ECO database by
+``make eco-views`` into ``build/views-eco/``, and each one is read back with
+the tool that takes it. The target runs ``make views`` (``flow/views.mk``,
+scripts in ``flow/views/``) with ``VIEWS_ODB=build/eco/6_final.odb``,
+``VIEWS_GDS=build/eco/6_final.gds`` and ``VIEWS=build/views-eco``. Without
+these settings, ``make views`` writes release 1.1's views into
+``build/views/``. Neither target starts the flow, so ``make signoff`` (or
+``make final eco-final``) must have built the database and the GDS first.
+``VIEWS_PARASITICS=placement`` replaces extraction with the placement
+estimate to try the target on an unrouted database, and views made that way
+are never handed off. Logs are kept in ``build/views-eco/logs/``.
 
 =============================== ================================================ ===============================
-file in ``build/views/``        content                                          read back by
+file in ``build/views-eco/``    content                                          read back by
 =============================== ================================================ ===============================
 ``melaleuca_ipt.gds``           the final GDS, with the SRAMs as empty cells     KLayout, against the LEF
                                 of their macro names
@@ -53,10 +60,10 @@ has the single top cell ``melaleuca_ipt`` and spans exactly the die. OpenSTA
 times the netlist with the SPEF and each mode's SDC on the SS views, and
 fails when the SDC constrains nothing. It also reads each Liberty file
 against the netlist's ports and requires timing arcs and the estimate mark.
-Run F9 read its views back as follows.
+Run F10 read the views of release 1.2 back as follows.
 
 ======================================= ===================================================
-view                                    read back in run F9
+view                                    read back in run F10
 ======================================= ===================================================
 LEF                                     202.824 x 162.270 um, 375 signal pins on M4 and M5,
                                         each on its edge, ``VDD`` and ``VSS`` on M9,
@@ -67,16 +74,16 @@ Liberty, SS, TT and FF                  377 pins and 612 timing groups in each f
                                         marked as an estimate
 netlist, SPEF and ``func`` SDC at SS    setup +5.5 ps, hold +12.6 ps
 netlist, SPEF and ``shift`` SDC at SS   setup +730.8 ps, hold +33.8 ps
-netlist with supplies                   377 ports with ``VDD`` and ``VSS``, 78,628 cells as
+netlist with supplies                   377 ports with ``VDD`` and ``VSS``, 78,722 cells as
                                         in the netlist without them
 ======================================= ===================================================
 
 The read-back times SS only. The SDC views place the port budgets on the
-register nearest the mean arrival at SS and FF together
-(``u_lane0/u_stage7/q[312]$_DFF_P_/CLK`` for ``clk`` and
-``u_ahb/u_write_data/q[8]$_DFF_P_/CLK`` for ``hclk``), while sign-off places
-them at each corner alone, so their slacks differ slightly from those in
-`Timing inside the block`_.
+register nearest the mean arrival at SS and FF together, while sign-off
+places them at each corner alone, so their slacks can differ slightly from
+those in `Timing inside the block`_. F10's SDC views name
+``u_lane0/u_stage7/q[312]$_DFF_P_/CLK`` for ``clk`` and
+``u_ahb/u_write_data/q[11]$_DFF_P_/CLK`` for ``hclk``.
 
 The platform's extraction rules hold a single process corner, so one SPEF
 serves every timing corner. The corners of the Liberty are those of the
@@ -101,7 +108,8 @@ Outline and pins
 The outline is fixed by ``flow/floorplan.tcl``. The core is 3,676 sites by
 585 rows (198.504 x 157.950 um), and a margin of 2.160 um on every side
 holds the pins and nothing else. The die is therefore 202.824 x 162.270 um
-(32,912.3 um2, 1.2499 wide to 1 tall).
+(32,912.3 um2, 1.2499 wide to 1 tall). These sizes were read from F10's ECO
+database.
 
 Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart,
 in the order listed below. The floorplan script confines each group to a
@@ -112,7 +120,8 @@ y on the west and east edges and x on the north and south edges. Within a
 group the bits stand in index order, rising with the coordinate. The LEF
 gives the exact pin shapes. Release 1.0 placed the bits of each group in
 another order, so every pin position is to be taken from the LEF of the
-build whose GDS the top uses.
+build whose GDS the top uses. The pin counts and centres below were read
+from F10's ECO database, and the regions are set by the floorplan script.
 
 ====== ===== ===================================================== ====== ================ ================
 edge   layer ports                                                 pins   region           pin centres
@@ -146,11 +155,11 @@ Routing over the block
 
 Inside the block, M1 carries the cells and, with M2, their supply rails.
 Signals route on M2 to M7, and M5 to M7 also carry grid straps. M8 and M9
-carry only the block's grid. Run F9 routed 523,607 um of signal and clock
-wire on M2 to M7 and none on M8 or M9. The flow steers clocks to M4 to M7 at
-global routing, but the detailed router still places 14.2 mm of the 31.4 mm
-of clock wire on M2 and M3, where nine pieces in ten are shorter than
-1.4 um.
+carry only the block's grid. The ECO database of run F10 holds 524,201 um
+of signal and clock wire on M2 to M7 and none on M8 or M9. The flow steers
+clocks to M4 to M7 at global routing, but the detailed router still places
+14.2 mm of the 31.4 mm of clock wire on M2 and M3, where nine pieces in ten
+are shorter than 1.4 um.
 
 The abstract obstructs M1 to M8 over the whole die. M9 holds only the
 supply pins and is left open around them, so that the top's grid can reach
@@ -164,8 +173,9 @@ Power
 ``VDD`` and ``VSS`` are the block's only supply pins. Each is ten vertical
 M9 straps, 1.6 um wide and 20 um apart, running from y = 2.151 to 160.119 um.
 The first ``VSS`` strap spans x = 5.36 to 6.96 um and the first ``VDD`` strap
-x = 8.56 to 10.16 um, so each pair stands 1.6 um apart. The M8 straps beneath
-them have the same width and pitch and run horizontally. They are not pins.
+x = 8.56 to 10.16 um, so each pair stands 1.6 um apart. These pin shapes
+were read from F10's ECO database. The M8 straps beneath them have the same
+width and pitch and run horizontally. They are not pins.
 The lower straps and the SRAM grids are described in :doc:`specification`,
 section Floorplan.
 
@@ -175,13 +185,15 @@ block's M9 straps at the same positions to beyond the edge. The block has one
 voltage domain and is always on. The netlist ``melaleuca_ipt_pg.v`` carries
 the supply connections that the top's LVS needs.
 
-The block's power is measured at TT on the final netlist with its extracted
-parasitics, with the activity of the testbench's workload (idle pattern 1 in
-16, 7,018.7 ns) at the signed-off periods. The activity comes from a
-simulation without cell delays, so glitch power is left out. The SRAMs are
-taken at the power of their Liberty view (about 2.99 mW each) plus 1.5 mW
-each, the specification's SRAM figure for IR drop, which the sign-off
-configuration adds to every SRAM instance.
+Sign-off measures the block's power at TT on the final netlist with its
+extracted parasitics, with the activity of the testbench's workload at the
+signed-off periods. The activity comes from a simulation without cell
+delays, so glitch power is left out. The SRAMs are taken at the power of
+their Liberty view plus 1.5 mW each, the specification's SRAM figure for IR
+drop, which the sign-off configuration adds to every SRAM instance, so the
+block's power is an estimate. F10's sign-off of the ECO database, with the
+workload of the patched testbench (idle pattern 1 in 16, 7,018.7 ns), gave
+these figures, which equal release 1.1's to 0.01 mW.
 
 ================================= ==================
 part                              power at TT
@@ -199,12 +211,12 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification limits the static IR drop to 2.5% on each rail, from the
-supply to the cells. The block's own drop is measured at TT (0.7 V) from its
-M9 pins to its cells, with every M9 pin shape held at the supply and each
-instance at its power above, the SRAMs at about 4.49 mW each. Drops at the
-two levels add, so the top's grid may drop only the remainder between its
-supply and the block's M9 pins. The drops are estimates, since they rest on
-the SRAM power.
+supply to the cells. Sign-off measures the block's own drop at TT (0.7 V)
+from its M9 pins to its cells, with every M9 pin shape held at the supply
+and each instance at its measured power. Drops at the two levels add, so
+the top's grid may drop only the remainder between its supply and the
+block's M9 pins. The drops are estimates, since they rest on the SRAM power.
+F10's sign-off of the ECO database gave these drops.
 
 ===== ======================= ================================== ===========================
 rail  inside the block        worst cell (x, y in um)            left to the top (of 2.5%)
@@ -216,7 +228,7 @@ VSS   1.59% (11.1 mV)         ``clkbuf_2_3_0_clk_trunk_2_regs``  0.91% (about 6.
 ===== ======================= ================================== ===========================
 
 A strap that the top leaves unconnected, or feeds from one end only, raises
-the block's own drop above these figures.
+the block's own drop.
 
 Clocks
 ------
@@ -240,8 +252,10 @@ Each clock enters at its pin and feeds its own tree, and the pipeline
 registers of ``clk`` sit behind clock gates (:doc:`specification`, section
 Clocking). The insertion delay below is the arrival of the rising edge at
 the clock pins of the registers (the SRAMs left out), midway between early
-and late, as the sign-off timing measured it at each corner with extracted
-parasitics and each clock pin driven by a ``BUFx4_ASAP7_75t_R``.
+and late. It was measured on F10's ECO database in one OpenSTA session per
+corner, with F10's extracted parasitics, the committed constraints, the
+clock-gate arcs as sign-off reads them, and each clock pin driven by a
+``BUFx4_ASAP7_75t_R``.
 
 ========= ====== ========== ========================
 clock     corner mean       registers, first to last
@@ -249,9 +263,9 @@ clock     corner mean       registers, first to last
 ``clk``   SS     325.8 ps   273.2 to 364.4 ps
 ``clk``   TT     246.1 ps   208.4 to 274.2 ps
 ``clk``   FF     201.6 ps   172.3 to 223.5 ps
-``hclk``  SS     177.6 ps   165.9 to 193.9 ps
-``hclk``  TT     130.1 ps   121.1 to 142.1 ps
-``hclk``  FF     104.6 ps   96.9 to 114.4 ps
+``hclk``  SS     177.7 ps   166.1 to 193.9 ps
+``hclk``  TT     130.2 ps   121.2 to 142.1 ps
+``hclk``  FF     104.6 ps   97.0 to 114.4 ps
 ========= ====== ========== ========================
 
 The SDC counts every port budget from the mean arrival of the port's clock
@@ -337,34 +351,36 @@ Each arc runs from the clock pin, so it already contains the insertion delay
 to its register and the register's offset from the mean. The arcs contain no
 clock uncertainty and no OCV derate, which ``write_timing_model`` leaves
 out, so the top applies its own. Setup and hold values and clock-to-output
-delays are to be read from ``build/views/melaleuca_ipt_SS.lib``, ``_TT.lib``
-and ``_FF.lib``. The clock pins carry the following figures (rising edge),
-which are estimates like the files that hold them.
+delays are to be read from ``build/views-eco/melaleuca_ipt_SS.lib``,
+``_TT.lib`` and ``_FF.lib``. The clock pins carry the following figures
+(rising edge) in F10's files, which are estimates like the files that hold
+them.
 
 ======== ====== =============== ======================= =======================
 clock    corner pin capacitance ``min_clock_tree_path`` ``max_clock_tree_path``
 ======== ====== =============== ======================= =======================
 ``clk``  SS     2.61 fF         256.5 ps                363.8 ps
-``clk``  TT     2.79 fF         197.3 ps                282.1 ps
-``clk``  FF     3.06 fF         164.1 ps                244.5 ps
-``hclk`` SS     14.90 fF        128.4 ps                161.9 ps
-``hclk`` TT     15.26 fF        99.6 ps                 124.4 ps
-``hclk`` FF     15.82 fF        82.9 ps                 103.7 ps
+``clk``  TT     2.79 fF         197.3 ps                282.2 ps
+``clk``  FF     3.06 fF         164.1 ps                244.6 ps
+``hclk`` SS     14.90 fF        128.7 ps                161.9 ps
+``hclk`` TT     15.26 fF        99.7 ps                 124.4 ps
+``hclk`` FF     15.82 fF        83.0 ps                 103.7 ps
 ======== ====== =============== ======================= =======================
 
 These arcs count from an undriven clock pin, while the insertion delays
 above include the ``BUFx4_ASAP7_75t_R`` that the SDC puts on each clock pin.
-At SS that driver adds about 10 ps to the mean arrival of ``clk`` (315.6 ps
-without it) and about 33 ps to that of ``hclk`` (144.5 ps without it),
-because the ``hclk`` pin loads the driver about six times as heavily. The
+Measured in the same way with the clock pins undriven, the mean arrival at
+SS is 315.6 ps for ``clk`` and 144.5 ps for ``hclk``, so the driver adds
+about 10 ps to ``clk`` and about 33 ps to ``hclk``, because the ``hclk`` pin
+loads it about six times as heavily. The
 top's own driver and wire to each pin add to the Liberty's figures in the
 same way.
 
 Timing inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off timing of the final database, with extracted parasitics, 5% OCV
-and the uncertainties above, gave these worst slacks in the ``func`` mode.
+F10's sign-off of the ECO database, with extracted parasitics, 5% OCV and
+the uncertainties above, gave these worst slacks in the ``func`` mode.
 The port offset is the largest distance of a register on a port path from
 its clock's mean arrival, which sign-off limits to 47.15 ps for ``clk`` and
 200 ps for ``hclk``.
@@ -372,12 +388,13 @@ its clock's mean arrival, which sign-off limits to 47.15 ps for ``clk`` and
 ====== ============ ========== ====================== =======================
 corner setup        hold       port offset, ``clk``   port offset, ``hclk``
 ====== ============ ========== ====================== =======================
-SS     +5.5 ps      +12.5 ps   36.6 ps                16.2 ps
-TT     +109.9 ps    +11.1 ps   26.2 ps                11.9 ps
-FF     +161.5 ps    +2.4 ps    21.4 ps                9.7 ps
+SS     +5.5 ps      +12.4 ps   36.6 ps                16.2 ps
+TT     +109.6 ps    +11.1 ps   26.4 ps                11.9 ps
+FF     +161.6 ps    +2.45 ps   21.5 ps                9.7 ps
 ====== ============ ========== ====================== =======================
 
-The worst setup path at SS runs from ``u_buf_b/fresh`` to
+Timing sessions of the same database with its extracted parasitics, one
+corner a session, name the worst paths. The worst setup path at SS runs from ``u_buf_b/fresh`` to
 ``u_replay/u_check_data``. The worst hold path at FF runs from the port
 ``scan_in[0]`` to the scan input of the reset synchronizer ``u_rst_sync``,
 so it depends on the 0 ps minimum input delay of that port.
@@ -415,12 +432,13 @@ the testbench applies resets of one and two cycles across table accesses.
 
 At power-up both resets must be low together with both clocks running, since
 the synchronizers between the domains are cleared by neither reset and take
-their state from registers that are. The four-state simulation of the final
-netlist holds ``rst_n`` low for 24 ``clk`` cycles and ``hresetn`` for 6
-``hclk`` cycles, and every control output (``trk_ovf_event``,
-``trk_ovf_cone``, ``res_valid``, ``ahb_readyout`` and ``ahb_resp``) stays
-known for the 96 cycles observed afterwards. Shorter power-up resets have not
-been simulated.
+their state from registers that are. The project's four-state simulation
+of the final netlist (``make eco-own`` for release 1.2) holds ``rst_n`` low
+for 24 ``clk`` cycles and ``hresetn`` for 6 ``hclk`` cycles, and requires
+every control output (``trk_ovf_event``, ``trk_ovf_cone``, ``res_valid``,
+``ahb_readyout`` and ``ahb_resp``) to stay known for the 96 cycles observed
+afterwards. It passed on the release 1.2 netlist in F10. Shorter power-up
+resets have not been simulated.
 
 No port accepts a transfer while the logic behind it is in reset. The
 overflow strobes and ``res_valid`` stay low while the ``clk`` domain is in
@@ -490,7 +508,8 @@ differ by at most one register, and each slice runs up and back so that both
 of its ends lie at the south edge. No chain ends on the first stage of a
 synchronizer. ``SDFH`` has only an inverted output, and the chains hold no
 other inverter, so a chain of odd length delivers at ``scan_out`` the
-complement of the bits shifted in. The chains of the final netlist are these.
+complement of the bits shifted in. The chains of F10's ECO database are
+these, traced from each ``scan_in`` to its ``scan_out``.
 
 ===================================== ======== ========= =====================
 chains                                clock    registers ``scan_out``
@@ -501,30 +520,37 @@ chains                                clock    registers ``scan_out``
 ===================================== ======== ========= =====================
 
 The 16 chains hold all 8,849 registers. The scan shift simulation of the
-final netlist shifted 628 cycles at 5.0 ns (the longest chain and 64 more)
-through every chain, and each chain delivered its pattern after as many
-cycles as it has registers, with the polarity above.
+release 1.2 netlist in F10 (``make eco-own``) shifted 628 cycles at 5.0 ns
+(the longest chain and 64 more) through every chain, and each chain
+delivered its pattern after as many cycles as it has registers, with the
+polarity above.
 
-Shifting is timed by the ``shift`` mode at 5.0 ns, in which sign-off found
-setup +730.8 ps at SS and hold +2.4 ps at FF. Since ``scan_mode`` is not
-read, capture is the functional logic and is timed by the ``func`` mode.
+Shifting is timed by the ``shift`` mode at 5.0 ns, in which F10's sign-off
+of the ECO database found setup +730.8 ps at SS and hold +2.45 ps at FF. Since
+``scan_mode`` is not read, capture is the functional logic and is timed by
+the ``func`` mode.
 
 Estimates and open items
 ------------------------
 
 The following figures and views rest on an estimate, or were not checked.
 
+* The router's own check of F10's ECO database (``eco/check.tcl``) found
+  10 markers within two of the nets routed again (metal spacing on M3, and
+  end-of-line keepout on M2 and M3), none between two nets. Markers of the
+  same kind lie within untouched nets of release 1.1, and sign-off's DRC
+  and routing checks pass on both databases.
 * The SRAM macros have a typical Liberty view only (218 ps clock to output
-  in the kit's view), which every corner reads. Every Liberty view of the block, and every slack
-  inside the block on a path through an SRAM, is an estimate. Sign-off
-  derates the SRAMs by 10% to allow for it.
+  in the kit's view), which every corner reads. Every Liberty view of the
+  block, and every slack inside the block on a path through an SRAM, is an
+  estimate. Sign-off derates the SRAMs by 10% to allow for it.
 * The SRAMs' power comes from the same Liberty view with the added
   allowance (see `Power`_), so the block's power and IR drop are estimates.
 * The SRAMs are black boxes in DRC and LVS. The kit has no layout for them,
   so the GDS holds empty cells of their names, and LVS takes them from their
   LEF. The top's DRC and LVS see them the same way. The kit has no LVS deck,
-  so LVS traced the GDS's metal and vias to the cells' pins and extracted no
-  device. The DRC deck ran on 72 of the die's 357 windows.
+  so LVS traces the GDS's metal and vias to the cells' pins and extracts no
+  device. The sign-off DRC deck runs on a sample of the die's windows.
 * The SRAMs are simulated with the project's own models in ``sim/``, because
   the kit's models are stubs or OR their writes.
 * Timed alone, with the Liberty's port figures, the top sees none of the
