@@ -252,10 +252,11 @@ Each clock enters at its pin and feeds its own tree, and the pipeline
 registers of ``clk`` sit behind clock gates (:doc:`specification`, section
 Clocking). The insertion delay below is the arrival of the rising edge at
 the clock pins of the registers (the SRAMs left out), midway between early
-and late. It was measured on F10's ECO database in one OpenSTA session per
-corner, with F10's extracted parasitics, the committed constraints, the
-clock-gate arcs as sign-off reads them, and each clock pin driven by a
-``BUFx4_ASAP7_75t_R``.
+and late, with each clock pin driven by a ``BUFx4_ASAP7_75t_R``. The means
+are F10's sign-off figures for the ECO database. The first and last
+registers were read in OpenSTA sessions of that database, one corner a
+session, with F10's extracted parasitics and the committed constraints; no
+committed script writes them.
 
 ========= ====== ========== ========================
 clock     corner mean       registers, first to last
