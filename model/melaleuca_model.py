@@ -238,7 +238,7 @@ def combine(entries, thresholds):
     ]
     passes = 0
     for i in range(3):
-        if sums[i] >= thresholds[i]:
+        if sums[i] > thresholds[i]:
             passes |= 1 << i
     return 0, passes, sums[2]
 

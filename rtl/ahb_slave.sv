@@ -406,7 +406,9 @@ module ahb_slave (
   );
 
   // staging register
-  // the last word of an entry is loaded with the raise, the others by their own writes
+  // Positions 0 to 2 hold the staging words, shared by the four tables, each loaded by its own
+  // write. The last word of any entry is loaded into position 3 with the raise, so it never
+  // overwrites a staging word: a beamspot entry is positions 0 and 3.
   logic [31:0] stage_data;
 
   assign stage_data = (state == STATE_IDLE) ? ahb_wdata : write_data;
@@ -414,7 +416,8 @@ module ahb_slave (
   for (genvar position = 0; position < 4; position++) begin : gen_stage
     logic load;
 
-    assign load = (stage_write | (raise & ~commit_kind & phase_write)) & (stage_index == position);
+    assign load = (stage_write & (stage_index == position))
+                | ((raise & ~commit_kind & phase_write) & (position == 3));
 
     pipe_reg #(.WIDTH(32)) u_word (
       .clk        (hclk),

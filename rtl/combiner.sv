@@ -76,9 +76,9 @@ module combiner
   // threshold tests
   logic [2:0] pass;
 
-  assign pass[0] = ~empty1 & ($signed(sum1[0]) >= $signed(threshold0));
-  assign pass[1] = ~empty1 & ($signed(sum1[1]) >= $signed(threshold1));
-  assign pass[2] = ~empty1 & ($signed(sum1[2]) >= $signed(threshold2));
+  assign pass[0] = ~empty1 & ($signed(sum1[0]) > $signed(threshold0));
+  assign pass[1] = ~empty1 & ($signed(sum1[1]) > $signed(threshold1));
+  assign pass[2] = ~empty1 & ($signed(sum1[2]) > $signed(threshold2));
 
   pipe_reg #(.WIDTH(1 + 1 + 3 + 3 + SUM_BITS + 4 * CONE_TRACKS)) u_stage2 (
     .clk        (clk),

@@ -111,7 +111,7 @@ module lane
     .table_ce    (bs_ce),
     .table_we    (table_we),
     .table_addr  (table_addr),
-    .table_wdata (table_wdata[63:0]),
+    .table_wdata ({table_wdata[127:96], table_wdata[31:0]}),
     .table_rdata (bs_rdata)
   );
 

@@ -81,6 +81,7 @@ module melaleuca_ipt_bench #(
 
   // run settings
   string case_name = "";
+  string cases_dir = "tests/cases";
   string test_name = "";
   string idle_name = "16";
   int    idle_mode = IDLE_16;
@@ -1390,7 +1391,7 @@ module melaleuca_ipt_bench #(
     sum = '0;
     if (!empty) begin
       for (int i = 0; i < 3; i++) begin
-        pass[i] = prefix[i] >= int'(threshold[i]);
+        pass[i] = prefix[i] > int'(threshold[i]);
       end
       sum = prefix[2][17:0];
     end
@@ -1712,6 +1713,9 @@ module melaleuca_ipt_bench #(
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "";
     end
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases";
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
     end
@@ -1755,10 +1759,11 @@ module melaleuca_ipt_bench #(
     clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
     clk_low = clk_period - clk_high;
     hclk_phase = real'(seed_value % 4000) / 1000.0;
-    $display("test %s case %s idle %s seed %0d: clk %0.3f ns, hclk %0.1f ns at +%0.3f ns, CONE_TRACKS %0d",
-             test_name, case_name, idle_name, seed_value, clk_period, HCLK_PERIOD, hclk_phase, CONE_TRACKS);
+    $display("test %s case %s in %s idle %s seed %0d: clk %0.3f ns, hclk %0.1f ns at +%0.3f ns, CONE_TRACKS %0d",
+             test_name, case_name, cases_dir, idle_name, seed_value, clk_period, HCLK_PERIOD, hclk_phase,
+             CONE_TRACKS);
     if (test_name != "async") begin
-      read_expect({"tests/cases/", case_name, "/expect.txt"});
+      read_expect({cases_dir, "/", case_name, "/expect.txt"});
     end
     settings_ready = 1'b1;
     progress();
@@ -1779,7 +1784,7 @@ module melaleuca_ipt_bench #(
     end else if (case_name == "") begin
       stop_fail("no +case given");
     end else begin
-      run_stim({"tests/cases/", case_name, "/stim.txt"});
+      run_stim({cases_dir, "/", case_name, "/stim.txt"});
     end
     clk_settle(8);
 

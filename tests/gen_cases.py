@@ -253,6 +253,9 @@ class Case:
     def mark(self, name):
         self.emit("# sequence %s" % name)
 
+    def note(self, text):
+        self.emit("# %s" % text)
+
     # link helpers
 
     @property
@@ -466,30 +469,52 @@ def saturation_event(case, tag, vertex):
     return case.event(tag, cones, vertex)
 
 
+def limits_event(case, tag, vertex):
+    cones = [
+        (0, [32767, 32767, 32767]),
+        (1, [-32768, -32768, -32768]),
+        (2, 0),
+        (3, [32767, -32768]),
+        (4, [-16384]),
+        (5, [1, 0, -1]),
+        (6, [-16383]),
+        (7, [16383, 16383]),
+    ]
+    return case.event(tag, cones, vertex)
+
+
 def case_saturation():
     case = Case("saturation", 303, 700)
     vertex = (-350, 1500)
     event = saturation_event(case, 0x41, vertex)
+    limits = limits_event(case, 0x46, vertex)
     phases = [
-        (11999, 19999, 24999),
-        (12000, 20000, 25000),
-        (12001, 20001, 25001),
-        (75000, 75000, 75000),
-        (-65536, -131072, -131071),
+        (event, (11999, 19999, 24999), "s1, s2 and s3 of cone 7 one above their thresholds"),
+        (event, (12000, 20000, 25000), "s1, s2 and s3 of cone 7 equal to their thresholds, none passes"),
+        (event, (12001, 20001, 25001), "s1, s2 and s3 of cone 7 one below their thresholds"),
+        (event, (75000, 75000, 75000), "DR-14, likelihoods 70000, 70000 and -60000 in cone 0"),
+        (event, (-65536, -131072, -131071), "s1 of cone 3 equal to -65536, s2 of cone 1 saturated and of "
+                                            "cone 3 exact at -131072, both cones give 0"),
+        (limits, (131071, 131071, 131071), "every threshold at 131071, sums saturated at 131071 in cones 0, "
+                                           "3 and 7, nothing passes"),
+        (limits, (-131072, -131072, -131072), "every threshold at -131072, cone 1 saturated and cone 4 exact "
+                                              "at -131072 fail, every other non-empty cone passes, empty "
+                                              "cone 2 gives 0"),
     ]
-    case.setup(phases[0])
-    for number, thresholds in enumerate(phases):
+    case.setup(phases[0][1])
+    for number, (replayed, thresholds, note) in enumerate(phases):
         if number:
             case.halt_and_drain()
             for address, value in zip(THRESHOLDS, thresholds):
                 case.write(address, value & 0x3FFFF)
             case.write(CTRL, 2)
-        words = list(event.words)
+        words = list(replayed.words)
         tag = 0x41 + number
         for index, (header, last, data) in enumerate(words):
             if header:
                 data = (data & ~(0xFF << 32)) | (tag << 32)
                 words[index] = (header, last, data)
+        case.note(note)
         case.send(words)
         case.vertex(tag, vertex)
         case.drain()

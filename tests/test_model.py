@@ -97,9 +97,14 @@ def combiner():
     check("DR-14 pass", passes, 0b110)
     check("DR-14 empty", empty, 0)
 
+    # a sum passes only when it is greater than its threshold
+    check("sums at their thresholds", model.combine(entries, [70000, 131071, 80000]), (0, 0, 80000))
+    check("sums one above", model.combine(entries, [69999, 131070, 79999]), (0, 0b111, 80000))
+
     keys = [model.make_key(-70000)] * 3 + [0] * 13
-    check("negative limit", model.combine(model.sort_keys(keys), [0, 0, -131072]), (0, 0b100, -131072))
+    check("negative limit", model.combine(model.sort_keys(keys), [-70001, -131072, -131072]), (0, 0b001, -131072))
     check("empty cone", model.combine(model.sort_keys([0] * 16), [-5, -5, -5]), (1, 0, 0))
+    check("empty cone at the lower limit", model.combine(model.sort_keys([0] * 16), [-131072] * 3), (1, 0, 0))
 
 
 def tie_order():
@@ -661,6 +666,61 @@ def cases():
     check("sequences named in the README", sorted(name for name in wanted if "``%s``" % name not in text), [])
 
 
+# the saturation case: every threshold item of the exclusive test
+
+class Sums(model.Block):
+    def __init__(self, cone_tracks):
+        super().__init__(cone_tracks)
+        self.results = []
+
+    def cone_result(self, buffer, cone, z, zvar):
+        axis_phi, axis_tanl = buffer.axes[cone]
+        tracks = buffer.tracks[cone]
+        keys = [self.track_key(word, slot % 2, axis_phi, axis_tanl, z, zvar) for slot, word in enumerate(tracks)]
+        entries = model.sort_keys(keys + [0] * (self.cone_tracks - len(keys)))
+        likelihoods = [model.key_likelihood(key) if key >> 19 else 0 for key, _ in entries[:3]]
+        exact = list(itertools.accumulate(likelihoods))
+        result = super().cone_result(buffer, cone, z, zvar)
+        self.results.append((tuple(self.shadow_thresholds), exact, result[0], result[1]))
+        return result
+
+
+def threshold_items():
+    block = Sums(10)
+    try:
+        run_case("saturation", block)
+    except (model.ModelError, OSError) as error:
+        check("saturation runs", str(error), None)
+        return
+    top = (131071,) * 3
+    bottom = (-131072,) * 3
+    found = set()
+    for thresholds, exact, empty, passes in block.results:
+        if empty:
+            if thresholds == bottom and passes == 0:
+                found.add("empty cone at -131072")
+            continue
+        sums = [model.saturate(value) for value in exact]
+        bits = [(passes >> i) & 1 for i in range(3)]
+        if thresholds == top:
+            check("saturation passes at 131071", passes, 0)
+        if thresholds == bottom and min(sums) > -131072 and passes == 0b111:
+            found.add("cone above -131072")
+        for i in range(3):
+            if sums[i] == thresholds[i] and not bits[i]:
+                found.add("s%d equal" % (i + 1))
+            if sums[i] == thresholds[i] + 1 and bits[i]:
+                found.add("s%d one above" % (i + 1))
+            if thresholds == top and exact[i] > 131071 and not bits[i]:
+                found.add("s%d saturated at 131071" % (i + 1))
+            if thresholds == bottom and exact[i] < -131072 and not bits[i]:
+                found.add("s%d saturated at -131072" % (i + 1))
+    wanted = {"empty cone at -131072", "cone above -131072"}
+    for i in (1, 2, 3):
+        wanted |= {"s%d equal" % i, "s%d one above" % i, "s%d saturated at 131071" % i, "s%d saturated at -131072" % i}
+    check("saturation threshold items missing", sorted(wanted - found), [])
+
+
 # the ranges case: leading ones over the whole width of every lane value, in both lanes
 
 class Recorder(model.Block):
@@ -747,7 +807,7 @@ def ranges():
 
 def main():
     for test in (hand_track, small_values, combiner, tie_order, network, latency, tag_rule, several_lost,
-                 release_point, bad_stimulus, cases, ranges):
+                 release_point, bad_stimulus, cases, threshold_items, ranges):
         test()
     if failures:
         print("test_model: %d failed" % len(failures))

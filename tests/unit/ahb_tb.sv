@@ -180,12 +180,13 @@ module ahb_tb;
   );
 
   // lane tables
-  // the lanes would mux their own pipeline in while table_select is low; here the macros stay idle then
+  // the lanes would mux their own pipeline in while table_select is low; here the macros stay idle then.
+  // A beamspot entry is staging position 0 and the last-word position 3, as in the lane.
   fakeram_256x64 u_bs0 (
     .rd_out (bs_rdata0),
     .addr_in(table_addr),
     .we_in  (table_we),
-    .wd_in  (table_wdata[63:0]),
+    .wd_in  ({table_wdata[127:96], table_wdata[31:0]}),
     .clk    (clk),
     .ce_in  (table_select & bs_ce[0])
   );
@@ -194,7 +195,7 @@ module ahb_tb;
     .rd_out (bs_rdata1),
     .addr_in(table_addr),
     .we_in  (table_we),
-    .wd_in  (table_wdata[63:0]),
+    .wd_in  ({table_wdata[127:96], table_wdata[31:0]}),
     .clk    (clk),
     .ce_in  (table_select & bs_ce[1])
   );
@@ -1204,11 +1205,12 @@ module ahb_tb;
     end
     compare_tables("after table writes");
 
-    // staging words are shared, so an entry takes whatever is staged at its positions
+    // staging words are shared, so an entry takes whatever is staged at its positions; the last
+    // word of a beamspot entry (CAFE0001) is not a staging word and leaves position 1 as it was
     stage_entry(2, 17, 128'h0);
     write_entry(0, 17, 128'h0000_0000_0000_0000_CAFE_0001_CAFE_0002);
     expect_write(entry_addr(2, 17, 3), 32'h1234_5678, "likelihood last word");
-    model[2 * 256 + 17] = 128'h1234_5678_0000_0000_CAFE_0001_CAFE_0002;
+    model[2 * 256 + 17] = 128'h1234_5678_0000_0000_0000_0000_CAFE_0002;
     read_entry(2, 17);
 
     // pipelined mix: staging with no wait state, the last word, reads and registers

@@ -242,7 +242,8 @@ module lane_tb;
     lr_ce = ~beamspot;
     table_we = write;
     table_addr = addr;
-    table_wdata = data;
+    // a beamspot entry is bits 31:0 and 127:96 of the table data; the bits between carry noise
+    table_wdata = beamspot ? {data[63:32], $urandom, $urandom, data[31:0]} : data;
     next_cycle(next_enable());
     bs_ce = 1'b0;
     lr_ce = 1'b0;

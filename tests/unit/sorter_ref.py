@@ -66,7 +66,7 @@ def combine(entries, thresholds):
     passes = 0
     if not empty:
         for i in range(3):
-            if sums[i] >= thresholds[i]:
+            if sums[i] > thresholds[i]:
                 passes |= 1 << i
     order = 0
     for rank, (_, slot) in enumerate(entries):
