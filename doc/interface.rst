@@ -88,8 +88,8 @@ Vertex port
 
 A vertex is transferred in each cycle in which ``vtx_valid`` is sampled high;
 a strobe held for two cycles is two vertices. The vertex may fall on a cycle
-with no link word. It is accepted or dropped at the next enabled edge, from
-which the latency is counted.
+with no link word. It is accepted or dropped at the next enabled edge, and the
+latency is counted from the edge that samples the strobe.
 
 Result port
 -----------
@@ -137,10 +137,9 @@ Unused register bits read as 0 and ignore writes. ``THRESH*`` read back
 sign-extended to 32 bits. The counters wrap at 2^16 and are reset by
 ``rst_n``; the other registers are reset by ``hresetn``.
 
-From release 1.2 on, bit ``i`` of ``res_pass`` is set when the sum of the
-``i + 1`` leading likelihoods is greater than ``THRESH<i>``, so a sum equal to
-its threshold fails, and a cone with no valid track gives 0 at any threshold.
-The frozen RTL and release 1.1 test that the sum is at least the threshold.
+Bit ``i`` of ``res_pass`` is set when the sum of the ``i + 1`` leading
+likelihoods is greater than ``THRESH<i>``, so a sum equal to its threshold
+fails, and a cone with no valid track gives 0 at any threshold.
 
 ``STATUS.HALTED`` is the synchronized halted status of the ``clk`` domain, and
 ``STATUS.CLK_RESET`` the synchronized flag that a ``clk`` reset has occurred and
@@ -172,9 +171,11 @@ config write, not halted                     ERROR, register unchanged
                                              domain has loaded its shadows,
                                              then OKAY
 ``COMMIT``, not halted                       ERROR, ``CTRL`` unchanged
-table write to a staging word, halted        OKAY, no wait state (two wait
-                                             states for the first transfer after
-                                             ``hresetn``)
+table write to a staging word, halted        OKAY, no wait state; two wait
+                                             states when its address phase is
+                                             sampled at the first edge that
+                                             samples ``hresetn`` high, one at the
+                                             next edge
 table access to the SRAM, halted             wait states for the handshake,
                                              then OKAY
 table access, not halted                     ERROR, table unchanged
@@ -190,6 +191,14 @@ write data, too late in the data phase to decide the response in the same
 cycle. A ``CTRL`` write that sets ``COMMIT`` and clears ``HALT`` in one
 transfer commits first and then clears ``HALT``. A refused ``CTRL`` write
 leaves ``HALT`` unchanged.
+
+``CTRL.HALT`` changes at the ``hclk`` edge that ends a ``CTRL`` write without
+``COMMIT``. With ``COMMIT`` it changes at the edge that begins the final
+(OKAY) cycle, after the shadows are loaded, so a release can act within that
+cycle. The new value reaches the ``clk`` domain through a two-flop
+synchronizer. Decisions at enabled edges up to the second ``clk`` edge after
+that ``hclk`` edge use the old value, those from the fourth ``clk`` edge on use
+the new one, and the third can see either.
 
 Resets
 ------
@@ -211,10 +220,12 @@ domain keeps running.
 ``hresetn`` alone
     The slave's registers return to their reset values, so ``CTRL.HALT`` is
     set and the ``clk`` domain halts after the active replay has finished.
-    The staging register is not cleared, and a staging word whose data phase
-    ends at the edge that first samples ``hresetn`` low can hold the master's
-    data of that cycle, so the host writes every word of an entry again after
-    ``hresetn``.
+    The staging register is not cleared, and a staging word or a ``CTRL``
+    write whose data phase ends at the edge that first samples ``hresetn`` low
+    takes effect. The staging word can then hold the master's data of that
+    cycle, so the host writes every word of an entry again after ``hresetn``.
+    A release of ``HALT`` written there can let a first header in before the
+    reset sets ``HALT`` again one ``hclk`` cycle later.
     The shadows keep the old configuration until the host commits again. An
     address phase in the first cycle with ``hresetn`` high is accepted.
 
@@ -247,8 +258,8 @@ reads its last word                           taken from before the edge
 first header while an event is open           the open event is discarded,
                                               ``trk_ovf_event`` strobes once, the
                                               new event opens
-words after a reset or halt, before a         dropped, ``trk_ovf_event`` strobes at the
-first header                                  first word of the run
+words after a reset or after an event's       dropped, ``trk_ovf_event`` strobes at the
+``trk_last``, before a first header           first word of the run
 header with a cone index not above the        the header and its tracks are dropped,
 previous one (or a ninth header)              each strobes ``trk_ovf_cone``
 track beyond ``CONE_TRACKS``                  dropped, ``trk_ovf_cone`` strobes

@@ -227,9 +227,12 @@ every word.
    and so does the full buffer unless its tag is repeated (below), which
    discards it whether the new event is taken or dropped.
 #. Any other word outside an event is dropped. The first word of each run of
-   such words strobes ``trk_ovf_event``. This covers the remainder of an event
-   that was cut by a reset, and the link's filler words between events, so
-   ``EVT_DROP`` also counts runs of filler words.
+   such words strobes ``trk_ovf_event``. A run starts at the first such word
+   after a reset or after the ``trk_last`` of an event, taken or dropped. A run
+   ends only at a header with ``first`` set or a reset; ``trk_last`` on such a
+   word and a halt request do not end it. This covers the remainder of an
+   event that was cut by a reset, and the link's filler words between events,
+   so ``EVT_DROP`` also counts runs of filler words.
 #. A header inside an event opens cone ``cone`` if ``cone`` is greater than
    the index of every cone opened before in this event; its axis is stored,
    and the held even track, if any, is written. A header whose index is not
@@ -410,11 +413,9 @@ the 18-bit signed range, -131072 to 131071:
 * ``s2 = sat(L_0 + L_1)``
 * ``s3 = sat(L_0 + L_1 + L_2)``
 
-From release 1.2 on, ``res_pass[i]`` is set when the sum ``s(i+1)`` is
-greater than threshold ``i`` (18-bit signed), and ``res_sum`` is ``s3``. For a
-cone with no valid track, ``res_empty`` is set and ``res_pass`` and ``res_sum``
-are 0. The frozen RTL and release 1.1 test that the sum is at least its
-threshold.
+``res_pass[i]`` is set when the sum ``s(i+1)`` is greater than threshold
+``i`` (18-bit signed), and ``res_sum`` is ``s3``. For a cone with no valid
+track, ``res_empty`` is set and ``res_pass`` and ``res_sum`` are 0.
 
 Results
 -------
