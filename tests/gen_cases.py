@@ -929,6 +929,123 @@ def case_reset_ahb():
     return case
 
 
+def beamspot_address(lane, entry, word):
+    return 0x1000 + 0x800 * lane + 8 * entry + 4 * word
+
+
+def likelihood_address(lane, entry, word):
+    return 0x2000 + 0x1000 * lane + 16 * entry + 4 * word
+
+
+# likelihood entry written in full, then a beamspot entry of the same lane, then only the last word of
+# an entry of the other lane: (lane, entry, words), (entry, words), (entry, last word)
+STAGING_SHARED = (
+    ((0, 5, (0xA0A0A0A0, 0xB0B0B0B0, 0xC0C0C0C0, 0xD0D0D0D0)), (7, (0xF0F0F0F0, 0x00001111)), (8, 0x00002222)),
+    ((1, 5, (0x0A1A0A1A, 0x0B2B0B2B, 0x0C3C0C3C, 0x0D4D0D4D)), (7, (0x0E5E0E5E, 0x00003333)), (8, 0x00004444)),
+)
+
+# beamspot entry of the other lane written between words 1 and 2 of a likelihood entry:
+# (lane, entry, words), (entry, words)
+STAGING_BETWEEN = (
+    ((1, 9, (0x01110111, 0x02220222, 0x05550555, 0x06660666)), (9, (0x03330333, 0x04440444))),
+    ((0, 9, (0x07770777, 0x08880888, 0x0BBB0BBB, 0x0CCC0CCC)), (9, (0x09990999, 0x0AAA0AAA))),
+)
+
+# each cone: beamspot entry of both tracks, then (likelihood entry, class) for lane 0 and lane 1
+STAGING_CONES = (
+    (7, ((5, 6), (8, 2))),
+    (7, ((8, 2), (5, 4))),
+    (9, ((9, 2), (9, 2))),
+)
+
+
+# a track of the given class whose lane reads the given beamspot and likelihood entries
+def staged_track(case, lane, axis, vertex, sector, address, track_class):
+    rng = case.rng
+    z, zvar = vertex
+    beamspot = case.block.tables[("bs", lane)][sector]
+    band = track_class // 2
+    for _ in range(20000):
+        rinv = rng.randint(band * 4096, band * 4096 + 4095) if band < 3 else rng.randint(12288, 32767)
+        if track_class % 2:
+            tanl = rng.choice((-1, 1)) * rng.randint(4096, 9000)
+        else:
+            tanl = rng.randint(-4095, 4095)
+        fields = dict(phi=sector * 256 + rng.randrange(256), tanl=tanl, d0=0, z0=z, rinv=rng.choice((-1, 1)) * rinv,
+                      var_d0=rng.randint(16, 255), var_phi=0, cov_d0phi=0, var_z0=rng.randint(16, 255), var_tanl=0,
+                      cov_z0tanl=0)
+        base = model.lane_values(model.unpack_track(model.pack_track(**fields)), axis[0], axis[1], z, zvar,
+                                 case.bvar, beamspot)
+
+        negative = ((address >> 7) & 1) ^ base["sign_phi"]
+        dxy = case.plan.significance((address >> 4) & 7) * math.sqrt(base["var_xy"])
+        dxy = -dxy if negative else dxy
+        fields["d0"] = clamp16(round((dxy + base["bxy"]) / 65536))
+
+        negative = ((address >> 3) & 1) ^ base["sign_tanl"]
+        dz = case.plan.significance(address & 7) * math.sqrt(base["var_z"]) * 4096
+        dz = -dz if negative else dz
+        fields["z0"] = clamp16(round((dz + tanl * base["l"]) / (1 << 28)) + z)
+
+        word = model.pack_track(**fields)
+        values = model.lane_values(model.unpack_track(word), axis[0], axis[1], z, zvar, case.bvar, beamspot)
+        if values["address"] == address and values["class"] == track_class:
+            return word
+    raise RuntimeError("no track reads entry %d of lane %d" % (address, lane))
+
+
+def case_staging():
+    case = Case("staging", 1111, 400)
+    case.wait_clk_reset()
+    case.wait_halted()
+    case.read(0x0000)
+
+    # a last word takes the staging words left by the other tables
+    for (lane, entry, words), (sector, sector_words), (other, last) in STAGING_SHARED:
+        for word, data in enumerate(words):
+            case.write(likelihood_address(lane, entry, word), data)
+        for word, data in enumerate(sector_words):
+            case.write(beamspot_address(lane, sector, word), data)
+        case.write(likelihood_address(1 - lane, other, 3), last)
+        for word in range(4):
+            case.read(likelihood_address(1 - lane, other, word))
+        for word in range(2):
+            case.read(beamspot_address(lane, sector, word))
+        for word in range(4):
+            case.read(likelihood_address(lane, entry, word))
+
+    # beamspot entry between the staging words of a likelihood entry
+    for (lane, entry, words), (sector, sector_words) in STAGING_BETWEEN:
+        for word in range(2):
+            case.write(likelihood_address(lane, entry, word), words[word])
+        for word, data in enumerate(sector_words):
+            case.write(beamspot_address(1 - lane, sector, word), data)
+        for word in range(2, 4):
+            case.write(likelihood_address(lane, entry, word), words[word])
+        for word in range(4):
+            case.read(likelihood_address(lane, entry, word))
+        for word in range(2):
+            case.read(beamspot_address(1 - lane, sector, word))
+
+    # one event whose tracks read every entry written above
+    vertex = (-700, 900)
+    words = []
+    for cone, (sector, tracks) in enumerate(STAGING_CONES):
+        axis = (sector * 256 + 128, case.rng.randint(-2000, 2000))
+        words.append((1, 0, model.pack_header(axis[0], axis[1], 0xF1, cone, 1 if cone == 0 else 0)))
+        for lane, (address, track_class) in enumerate(tracks):
+            words.append((0, 0, staged_track(case, lane, axis, vertex, sector, address, track_class)))
+    words[-1] = (0, 1, words[-1][2])
+    case.configure(case.bvar, (0, 20000, 40000))
+    case.write(CTRL, 3)
+    case.write(CTRL, 0)
+    case.send(words)
+    case.vertex(0xF1, vertex)
+    case.drain()
+    case.read_counters()
+    return case
+
+
 def case_odd13():
     case = Case("odd13", 909, 1100, cone_tracks=13)
     events = [case.full_event(0xC1 + i) for i in range(4)]
@@ -1850,7 +1967,7 @@ def case_ranges():
 
 
 CASES = (case_workload, case_cones, case_saturation, case_overflow, case_vertex, case_halt,
-         case_reset_clk, case_reset_ahb, case_odd13, case_ranges, case_workload16)
+         case_reset_clk, case_reset_ahb, case_odd13, case_ranges, case_workload16, case_staging)
 
 
 def main():
