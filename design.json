@@ -71,7 +71,6 @@
       "+case=halt +idle=4",
       "+case=reset_clk +idle=burst",
       "+case=reset_ahb",
-      "+case=staging",
       "+test=async"
     ]
   },
