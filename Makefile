@@ -139,14 +139,14 @@ $(FLOW)/final.gds: $(FLOW)/final.odb flow/stream.py $(FLOW)/clock_report.txt
 	  -rd cells='$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds' \
 	  -r flow/stream.py > $(FLOW)/logs/final_gds.log 2>&1 || (tail -30 $(FLOW)/logs/final_gds.log; false)
 
-# the whole flow to gds; every sign-off group, then the project's own checks of the final database
-# and its views; the checks run even when sign-off fails, and any failure fails the target
+# the whole flow to gds; every sign-off group, then the project's own checks of the final database,
+# the staging case and the views; the checks run even when sign-off fails, and any failure fails the target
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, to be committed with the run record
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) final
 	signoff run signoff/melaleuca_ipt.toml $(SIGNOFF_ARGS) --out build/signoff/full; base=$$?; \
-	  $(MAKE) own-checks && $(MAKE) views && test $$base = 0
+	  $(MAKE) own-checks && $(MAKE) bench-staging && $(MAKE) views && test $$base = 0
 
 # ci: the flow through placement, held to its constraints, the grid and the floorplan
 ci: $(FLOW)/4_3_place.odb
@@ -156,7 +156,7 @@ ci: $(FLOW)/4_3_place.odb
 	python3 scripts/check_floorplan.py $(FLOW)/2_floorplan.odb $<
 
 # the test command; with -k the flow runs even when the bench fails
-ci-test: ci-signoff ci
+ci-test: ci-signoff bench-staging ci
 
 ci-signoff:
 	signoff run signoff/melaleuca_ipt.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci

@@ -110,3 +110,10 @@ scheme = "qualified"
 from = ["u_table_port.u_read.q"]
 to = ["u_ahb.u_read.q"]
 reason = "read data is loaded together with the rise of access_ack and held until clk sees the request low, and hclk loads it only on the synchronised acknowledge"
+
+# the staging case fails where a beamspot entry's last word overwrites the shared staging word 1
+[[fault]]
+name = "staging_last_word"
+patch = "tests/cases/faults/staging_last_word.patch"
+command = "make bench-staging"
+says = "read 3084: expected b0b0b0b0, got 00001111"
