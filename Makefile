@@ -15,7 +15,7 @@ openroad = openroad -no_init -no_splash -exit $(1) > $(FLOW)/logs/$(basename $(@
   || (tail -30 $(FLOW)/logs/$(basename $(@F)).log; false)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global_place scan place cts global_route route eco final signoff own-checks ci ci-test ci-signoff image FORCE
+.PHONY: synth floorplan pdn global_place scan place cts global_route route eco final signoff own-checks ci ci-test ci-signoff ci-model image FORCE
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
 pdn: $(FLOW)/3_pdn.odb
@@ -156,7 +156,10 @@ ci: $(FLOW)/4_3_place.odb
 	python3 scripts/check_floorplan.py $(FLOW)/2_floorplan.odb $<
 
 # the test command; with -k the flow runs even when the bench fails
-ci-test: ci-signoff bench-staging ci
+ci-test: ci-signoff ci-model bench-staging ci
+
+ci-model:
+	python3 tests/test_model.py
 
 ci-signoff:
 	signoff run signoff/melaleuca_ipt.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
