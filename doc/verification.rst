@@ -45,31 +45,42 @@ occur in every run. The vertex strobe is swept over every phase of the idle
 pattern (DR-3). A strobe loaded at an edge without a link word, or result
 ports that change without ``res_valid``, fail the run (R2-3).
 
-At commit ``5fc6c35`` all twelve runs pass, with ``latency_cycles`` 65 and
-``event_cycles`` 40, in about 1 s of simulation after a 2.5 minute build.
+In run F11 (sign-off at commit ``f1efe1e``) all twelve runs pass, with
+``latency_cycles`` 65 and ``event_cycles`` 40.
 ``tests/run_bench_odd.sh`` builds the same bench at ``CONE_TRACKS`` = 13 and
 runs ``tests/cases/odd13`` at two idle patterns (DR-11); it passes at commit
-``5fc6c35``.
+``4a47c8c``.
 
-Threshold test of release 1.2
------------------------------
+Threshold test
+--------------
 
-Release 1.2 makes the combiner's threshold test exclusive (:doc:`specification`,
-Combiner). The model, the testbench's own expected results of ``+test=async``
-and the expected files follow it, and the ``saturation`` case holds the
-threshold items listed in *Test cases*, Threshold tests. ``+cases=DIR`` makes
-the testbench read its cases from another folder (``tests/cases`` by default),
-so that the patched copy of the tree can be run from the project root.
+A sum passes only when it is greater than its threshold (:doc:`specification`,
+Combiner). The ``saturation`` case holds the threshold items listed in *Test
+cases*, Threshold tests, among them sums equal to, one above and one below
+their thresholds and thresholds at both 18-bit limits. ``+cases=DIR`` makes the
+testbench read its cases from another folder (``tests/cases`` by default).
 
-``scripts/checks/eco_thresholds.py`` builds the testbench on a netlist or
-database and runs the ``saturation`` case. With ``--expect pass`` it passes
-only on ``BENCH PASS``. With ``--expect fail`` it passes only on a completed
-run whose every error is a result mismatch at one of the results that the two
-tests tell apart, with the pass bits of the inclusive test, and with every such
-result mismatched. On the final netlist of release 1.1 the run fails as
-expected, with 8 mismatches at the 8 items, and ``--expect pass`` fails. The
-check also fails when the expected file is not the exclusive test's result of
-its stimulus.
+Staging register
+----------------
+
+The staging words are shared by the four tables, and the last word of an
+entry is never one of them (:doc:`interface`, Register map). The sign-off
+bench list is full at twelve runs, so the ``staging`` case runs in ``make
+bench-staging`` (``sim/bench.mk``), which builds the top-level testbench
+around the block at ``CONE_TRACKS`` = 10 and plays the case at idle patterns of
+1 in 16 and 1 in 4. CI and ``make signoff`` run it. The case writes a
+likelihood entry in full, then a beamspot entry of the same lane, then only
+the last word of a likelihood entry of the other lane, and reads all three
+back. It does the same in the other direction and with a beamspot entry
+written between the staging words of a likelihood entry, and one short event
+then reads every written entry. The AHB unit bench has a shorter step of the
+same kind.
+
+Sign-off's ``faults`` check plants ``tests/cases/faults/staging_last_word.patch``,
+which loads the last word at its own staging position again and gives the
+beamspot macro bits 63:0, and wants ``make bench-staging`` to fail there with
+``read 3084: expected b0b0b0b0, got 00001111``. It does, and the case passes on
+the block as built.
 
 Cone capacity
 -------------
@@ -108,40 +119,41 @@ is run at 16. The other cases are written for 10 and were not run there.
 Mutants
 -------
 
-The sign-off mutant analysis runs in CI. At commit ``5fc6c35`` it caught 29
-of 30 mutants over all modules (two more were proved to change no output)
-and 19 of 20 in control logic. The two survivors are these.
+The sign-off mutant analysis runs in CI. It draws 30 mutants over all
+modules and 20 more in control logic, and each draw left one survivor: 29 of
+30 over all modules were caught (two more were proved to change no output)
+and 19 of 20 in control logic (run F11, sign-off at commit ``f1efe1e``). The two survivors, one in each
+draw, are these.
 
 ============================================ ==============================================
 survivor                                     reason no port test shows it
 ============================================ ==============================================
-``ahb_slave.sv``: ``age == 2'd3`` stuck at 1 The slave then acts on the reset flag from the
-                                             first edge of its wait. The access ends with
-                                             ERROR and the write may have been done, which
-                                             the interface allows for an access that meets
-                                             a reset. The protocol model
-                                             (``formal/access.m``) fails without the rule,
-                                             because it tracks the write itself, and so
-                                             does the AHB unit bench
+``ahb_slave.sv``: ``age == 2'd3`` stuck at 1 Drawn over all modules. The slave then acts on
+                                             the reset flag from the first edge of its
+                                             wait. The access ends with ERROR and the write
+                                             may have been done, which the interface allows
+                                             for an access that meets a reset. The protocol
+                                             model (``formal/access.m``) fails without the
+                                             rule, because it tracks the write itself, and
+                                             so does the AHB unit bench
                                              (``tests/unit/run_ahb.sh``), which sees the
                                              ``clk`` side: with the mutant both of its
                                              builds fail (43 failures, ERROR writes
-                                             performed and ERROR commits loaded after
-                                             the reset, at offsets 19 to 30). The
-                                             top-level bench cannot tell when the write
-                                             took place.
-``ahb_slave.sv``: ``state == STATE_IDLE``    The guard matters only if ``ahb_ready`` is
-stuck at 1 in ``transfer``                   high while the slave holds its data phase,
-                                             which AHB-Lite does not allow. The AHB unit
-                                             bench passes with this mutant too, so no
-                                             legal test shows it.
+                                             performed and ERROR commits loaded after the
+                                             reset, at offsets 19 to 30). The top-level
+                                             bench cannot tell when the write took place.
+``ahb_slave.sv``: ``state == STATE_IDLE``    Drawn in control logic. The guard matters only
+stuck at 1 in ``transfer``                   if ``ahb_ready`` is high while the slave holds
+                                             its data phase, which AHB-Lite does not allow.
+                                             The AHB unit bench passes with this mutant
+                                             too, so no legal test shows it.
 ============================================ ==============================================
 
 Coverage
 --------
 
-The sign-off coverage check runs in CI over all twelve bench runs. At commit
-``77cf0da`` it measured 98.8% of lines (326 of 330) and 98.5% of branches (196
+The sign-off coverage check runs in CI over all twelve bench runs. In run
+F11 it measured 98.8% of lines (326 of 330) and 98.5% of branches (196
 of 199) with no exclusion. The places not reached are in ``ahb_slave.sv``: a
 counter read refused because the ``clk`` reset flag is seen, the address-phase
 flag cleared by ``hresetn`` while ``ahb_ready`` is low, and a table request that
@@ -163,16 +175,22 @@ runner                         content
 ``tests/unit/run_sorter.sh``   sorter, combiner and result registers at 16 and 13
 ``tests/unit/run_frontend.sh`` link rules, buffers and replay at 10, 13 and 16
 ``tests/unit/run_ahb.sh``      AHB slave and table port, resets at every offset,
-                               with an ordinary and a jittering synchronizer
+                               shared staging words, with an ordinary and a
+                               jittering synchronizer
 ============================== =====================================================
 
 ``python3 tests/test_model.py`` checks the model against hand-worked values
 and every case against its expected file. ``make -C formal`` runs the Murphi
 models of the buffer and handshake protocols (``formal/README.rst``).
 
-Not run yet
------------
+Netlist simulations
+-------------------
 
-Gate-level simulation of the synthesized and final netlists, the
-four-state run of the final netlist and the scan shift simulation wait for
-the routed database.
+Sign-off's ``gatesim`` group plays every bench run on the synthesized netlist
+and on the final netlist, from three random starts and from all ones
+(24 of 24 items in run F11). The project's own checks simulate the netlist written from the
+final database (``tests/netlist/README.rst``): a pattern through each of the
+16 scan chains at 5.0 ns, the four-state run after both resets, and the
+workload at two idle patterns. All three passed in run F11: 628 shift cycles
+through chains of up to 564 registers, every control output known after
+both resets, and counts of 1125/12/96/1/0 at both patterns.
