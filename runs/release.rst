@@ -1,12 +1,151 @@
 Releases
 ========
 
-Excerpts of the sign-off reports behind release 1.2 (commit ``315b62a``,
-run F10), release 1.1 (commit ``32e1b0d``, runs F9 and F8) and release 1.0
-(commit ``963bd05``, run F7). Each is the verdict lines of one ``signoff``
-run, copied from its output; the whole reports were not committed. Runs F6
-to F9 are described in ``closure.rst`` and the ECO of release 1.2 in
-``eco.rst``.
+Excerpts of the sign-off reports behind release 1.3 (run F11), release 1.2
+(commit ``315b62a``, run F10), release 1.1 (commit ``32e1b0d``, runs F9 and
+F8) and release 1.0 (commit ``963bd05``, run F7). Each is the verdict lines
+of one ``signoff`` run, copied from its output; the whole reports were not
+committed. Runs F6 to F9 are described in ``closure.rst`` and the ECO of
+release 1.2 in ``eco.rst``.
+
+Release 1.3, run F11
+--------------------
+
+The slave loaded the last word of every table entry, at the raise of its
+request, into the staging position of that word. A beamspot entry's last word
+is word 1, so it overwrote staging word 1, which the likelihood tables share.
+A likelihood entry whose last word followed a beamspot entry then took the
+beamspot's high word in place of its own staged word 1 (Interface, Register
+map). Commit ``d4c27f9`` loads every last word into position 3 alone and gives
+the beamspot macro bits 127:96 and 31:0 of the table data. The same commit
+puts release 1.2's exclusive threshold test into the sources, so the block is
+laid out again from synthesis instead of by a second ECO.
+
+The ``staging`` case fails on the RTL before the change, with seven errors,
+the first ``read 3084: expected b0b0b0b0, got 00001111``, and passes after
+it. Sign-off's design check allows twelve bench runs and the bench list and
+cases are locked, so the case runs by ``make bench-staging``, and the
+``faults`` check plants the old logic and sees that target fail. A first
+design file with the case as a thirteenth run failed the design check
+(``bench/runs: 13 runs (at most 12)``) and was withdrawn before the layout.
+
+F11 is ``make final NUM_CORES=8`` on a clean checkout of ``3354dc9`` with an
+empty ``build/``, in 3 h 55 min (detailed route 3 h 05 min, from
+20,689 violations after the first pass to 0 after the sixth, with a peak of
+25.6 GB), then ``make
+signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in the same build at
+``f1efe1e``. Between the two commits only tests, make targets outside the
+flow and the sign-off configuration changed, and ``make final`` found every
+stage up to date. The sign-off run, ``build/signoff/full``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 57 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  design       14 of 14 items passed, 96 s
+   PASS  bench        16 of 16 items passed, 143 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  coverage     3 of 3 items passed, 191 s
+   PASS  mutants      2 of 2 items passed, 313 s
+   PASS  placement    4 of 4 items passed, 349 s
+   PASS  grid         7 of 7 items passed, 384 s
+   PASS  crossings    7 of 7 items passed, 401 s
+   PASS  gatesim      24 of 24 items passed, 452 s
+   PASS  macros       15 of 15 items passed, 492 s
+   PASS  lvs          7 of 7 items passed, 568 s
+   PASS  electrical   13 of 13 items passed, 576 s
+   PASS  parasitics   3 of 3 items passed, 579 s
+   PASS  slack        36 of 36 items passed, 583 s
+   PASS  corners      11 of 11 items passed, 583 s
+   PASS  power        4 of 4 items passed, 647 s
+   PASS  rtl          7 of 7 items passed, 985 s
+   PASS  ir           2 of 2 items passed, 1043 s
+   PASS  drc          3 of 3 items passed, 1139 s
+   PASS  constrained  19 of 19 items passed, 1173 s
+   PASS  clocks       16 of 16 items passed, 1173 s
+   PASS  exceptions   3 of 3 items passed, 1173 s
+   PASS  sdc          21 of 21 items passed, 1174 s
+   PASS  routing      6 of 6 items passed, 1218 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 411 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS melaleuca_ipt: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+``make signoff`` then ran the own checks of the final database (scan shift
+of 628 cycles through 16 chains of up to 564 registers, X after reset, SLVT
+17.6%, floorplan at 53.2%, layers, clock tree, bench figures 65 and 40, idle
+patterns 1125/12/96/1/0 at both), ``make bench-staging`` and the views, and
+exited 0 after 58 minutes. The views read back with the LEF at 202.824 x
+162.270 um with 375 signal pins on M4 and M5, the GDS of 199 cells, the
+Liberty of 377 pins and 612 timing groups at each corner, ``func`` setup +2.5
+ps and hold +8.8 ps and ``shift`` setup +663.4 ps and hold +33.0 ps at SS,
+and the netlist with supplies of 78,024 cells.
+
+Its ``lock`` check had nothing to compare in that checkout, so the release
+run below, from a checkout beside the locked files, is the one that compares
+them. ``signoff run
+signoff/melaleuca_ipt.toml --release --out build/signoff/release`` at the
+release commit ``4a47c8c``, which adds F11's record to ``f1efe1e``, on F11's
+build::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  placement    4 of 4 items passed, 93 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 99 s
+   PASS  bench        16 of 16 items passed, 179 s
+   PASS  coverage     3 of 3 items passed, 183 s
+   PASS  grid         7 of 7 items passed, 271 s
+   PASS  equiv        6 of 6 items passed, 301 s
+   PASS  mutants      2 of 2 items passed, 420 s
+   PASS  macros       15 of 15 items passed, 443 s
+   PASS  crossings    7 of 7 items passed, 508 s
+   PASS  gatesim      24 of 24 items passed, 607 s
+   PASS  parasitics   3 of 3 items passed, 708 s
+   PASS  electrical   13 of 13 items passed, 708 s
+   PASS  slack        36 of 36 items passed, 713 s
+   PASS  corners      11 of 11 items passed, 714 s
+   PASS  lvs          7 of 7 items passed, 771 s
+   PASS  power        4 of 4 items passed, 773 s
+   PASS  ir           2 of 2 items passed, 1086 s
+   PASS  rtl          7 of 7 items passed, 1093 s
+   PASS  routing      6 of 6 items passed, 1217 s
+   PASS  drc          3 of 3 items passed, 1222 s
+   PASS  clocks       16 of 16 items passed, 1229 s
+   PASS  constrained  19 of 19 items passed, 1229 s
+   PASS  exceptions   3 of 3 items passed, 1229 s
+   PASS  sdc          21 of 21 items passed, 1229 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 226 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS melaleuca_ipt: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+=============================== ====================== ======================
+figure                          1.2 (F10, ECO X8)      1.3 (F11)
+=============================== ====================== ======================
+setup at SS, TT, FF             +5.5, +109.6, +161.6   +2.5, +107.8, +160.6 ps
+hold at SS, TT, FF              +12.40, +11.1, +2.45   +8.66, +6.40, +2.42 ps
+port skew ``clk``, ``hclk``     36.6, 16.2 ps          42.5, 15.3 ps
+slew at SS, FF                  260.4, 146.2 ps        222.4, 156.1 ps
+IR drop VDD, VSS                1.66, 1.59%            1.79, 2.08%
+power at TT                     34.52 mW               34.58 mW
+placed cells                    78,716                 78,018
+signal and clock wire           524,201 um             523,458 um
+DRC, routing markers            0, 0                   0, 0
+=============================== ====================== ======================
+
+The margins of setup at SS, hold at TT and the ``clk`` port skew are thinner
+than 1.2's, and the VSS drop is higher, all within their limits. The hold
+path at FF now runs from ``u_lane0/u_stage10/q[8]`` to the scan input of
+``u_lane0/u_stage4_copies/q[98]``, and the setup path at SS from
+``u_buf_b/fresh`` to ``u_replay/u_check_data/q[78]``.
 
 Release 1.2, run F10
 --------------------

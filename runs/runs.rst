@@ -29,7 +29,10 @@ functional ECO of ``eco.rst`` on F9's final database, with the patched RTL
 of ``eco/threshold.patch`` (their DRC count is the deck's). F10 is run F10,
 a clean rebuild of ``315b62a`` whose final database of release 1.1 is
 bit-identical to F9's (its earlier rows are not repeated), and X8 is the
-ECO that F10 made on it, release 1.2. The TNS of R5
+ECO that F10 made on it, release 1.2. C11 to F11 are run F11, release 1.3:
+a clean build from synthesis of ``3354dc9`` (the threshold test and the
+staging change in the sources), whose sign-off ran at ``f1efe1e`` in the
+same build. The TNS of R5
 to R9 was not kept, and the ECO reruns F4b and F5b are in
 ``closure.rst``.
 
@@ -97,6 +100,10 @@ X3    eco patch  ECO, sign-off      +5.5      0        +2.0      0          15  
 X6    eco patch  ECO, sign-off      +5.5      0        +2.0      0          15    18,276     eco.rst
 F10   7603fbc    final, sign-off    +5.5      0        +2.4      0          0     18,266     eco.rst, release.rst
 X8    eco patch  ECO, sign-off      +5.5      0        +2.45     0          0     18,276     eco.rst, release.rst
+C11   3354dc9    clock tree, repair +8.1      0        +9.1      not routed       18,093     release.rst
+G11   3354dc9    global route       +10.0     0        +12.0     0                18,233     release.rst
+E11   3354dc9    ECO                +2.5      0        +2.4      0          0     18,233     release.rst
+F11   3354dc9    final, sign-off    +2.5      0        +2.42     0          0     18,233     release.rst
 ===== ========== ================== ========= ======== ========= ========== ===== ========== ============================
 
 .. figure:: placement.png
@@ -106,5 +113,5 @@ X8    eco patch  ECO, sign-off      +5.5      0        +2.45     0          0   
 
 .. figure:: layout.png
 
-   Runs F8 and F9, the final database: macros named and standard cells coloured by
-   unit (``make image-final``).
+   Run F11, the final database of release 1.3: macros named and standard cells
+   coloured by unit (``make image-final``).
