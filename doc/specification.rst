@@ -45,20 +45,20 @@ The plan put the block at about 50,000 placed cells, with about 20,000 in
 each lane. Each lane synthesizes to about 26,000 cells at any legal cone
 capacity, and the clock tree, hold repair and slew repair add about 10,000
 more, so the planned size is corrected to the measured one. It is not met by
-cutting function or padded. As built in run F3 (``make unit-size`` on the
-final database; taps, end caps and fill left out, and each unnamed cell
-counted with the unit that it drives):
+cutting function or padded. As built in run F11, release 1.3 (``make
+unit-size`` on the final database; taps, end caps and fill left out, and
+each unnamed cell counted with the unit that it drives):
 
 =========================== ======== =========== ============
 unit                        cells    area (um2)  hold buffers
 =========================== ======== =========== ============
-link, buffers, replay       11,949   1,888       3,253
-lane 0                      26,907   3,581       1,432
-lane 1                      28,041   3,645       1,922
-sorter, combiner, results   7,059    1,011       486
-AHB slave, table port       3,027    465         362
-clock tree                  946      118         0
-total                       77,929   10,708      7,455
+link, buffers, replay       11,562   1,877       2,656
+lane 0                      26,977   3,608       1,286
+lane 1                      28,072   3,662       1,897
+sorter, combiner, results   7,289    1,046       525
+AHB slave, table port       3,089    474         352
+clock tree                  1,029    129         0
+total                       78,018   10,796      6,716
 six SRAM macros             6        7,326
 =========================== ======== =========== ============
 
