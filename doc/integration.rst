@@ -8,34 +8,31 @@ processor carries two instances, and both use the same views. The ports and
 their behaviour are given in :doc:`interface`, and the function in
 :doc:`specification`.
 
-This page describes release 1.2 (commit ``ac81465``), made as a functional
-ECO on release 1.1's final database (*Functional ECO of release 1.2*).
-Release 1.2 differs from 1.1 only in the combiner's threshold test of
-``res_pass``, which is now exclusive ("greater than").
+This page describes release 1.3 (commit ``4a47c8c``), laid out from
+synthesis by run F11. Run F11 is ``make final NUM_CORES=8`` on a clean
+checkout of commit ``3354dc9``, followed in the same build by ``make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8`` at commit ``f1efe1e``, which added the
+sign-off, the own checks and the views without building anything again.
 
-The figures on this page are from run F10, the ``make signoff`` of commit
-``315b62a``, and were measured on its ECO database
-(``build/eco/6_final.odb``) by F10's sign-off of that database, its own
-checks and the read-back of its views, unless marked otherwise. Figures
-marked as estimates rest on the typical-only Liberty of the SRAMs.
+The figures on this page are from run F11 and were measured on its final
+database (``build/flow/final.odb``) by F11's sign-off, its own checks and the
+read-back of its views, unless marked otherwise. Figures marked as estimates
+rest on the typical-only Liberty of the SRAMs.
 
 Views
 -----
 
-The hand-off views of release 1.2 are written from the ECO database by
-``make eco-views`` into ``build/views-eco/``, and each one is read back with
-the tool that takes it. The target runs ``make views`` (``flow/views.mk``,
-scripts in ``flow/views/``) with ``VIEWS_ODB=build/eco/6_final.odb``,
-``VIEWS_GDS=build/eco/6_final.gds`` and ``VIEWS=build/views-eco``. Without
-these settings, ``make views`` writes release 1.1's views into
-``build/views/``. Neither target starts the flow, so ``make signoff`` (or
-``make final eco-final``) must have built the database and the GDS first.
-``VIEWS_PARASITICS=placement`` replaces extraction with the placement
-estimate to try the target on an unrouted database, and views made that way
-are never handed off. Logs are kept in ``build/views-eco/logs/``.
+The hand-off views are written by ``make views`` (``flow/views.mk``,
+scripts in ``flow/views/``) into ``build/views/``, from the final database
+``build/flow/final.odb`` and the GDS ``build/flow/final.gds``, and each one
+is read back with the tool that takes it. The target does not start the
+flow, so ``make final`` (or ``make signoff``) must have built the database
+and the GDS first. ``VIEWS_PARASITICS=placement`` replaces extraction with
+the placement estimate to try the target on an unrouted database, and views
+made that way are never handed off. Logs are kept in ``build/views/logs/``.
 
 =============================== ================================================ ===============================
-file in ``build/views-eco/``    content                                          read back by
+file in ``build/views/``        content                                          read back by
 =============================== ================================================ ===============================
 ``melaleuca_ipt.gds``           the final GDS, with the SRAMs as empty cells     KLayout, against the LEF
                                 of their macro names
@@ -60,30 +57,33 @@ has the single top cell ``melaleuca_ipt`` and spans exactly the die. OpenSTA
 times the netlist with the SPEF and each mode's SDC on the SS views, and
 fails when the SDC constrains nothing. It also reads each Liberty file
 against the netlist's ports and requires timing arcs and the estimate mark.
-Run F10 read the views of release 1.2 back as follows.
+Run F11 read the views back as follows.
 
 ======================================= ===================================================
-view                                    read back in run F10
+view                                    read back in run F11
 ======================================= ===================================================
 LEF                                     202.824 x 162.270 um, 375 signal pins on M4 and M5,
                                         each on its edge, ``VDD`` and ``VSS`` on M9,
                                         obstructions on M1 to M8
-GDS                                     top cell ``melaleuca_ipt`` of 194 cells, spanning
+GDS                                     top cell ``melaleuca_ipt`` of 199 cells, spanning
                                         the die, the three SRAM cells without shapes
 Liberty, SS, TT and FF                  377 pins and 612 timing groups in each file, each
                                         marked as an estimate
-netlist, SPEF and ``func`` SDC at SS    setup +5.5 ps, hold +12.6 ps
-netlist, SPEF and ``shift`` SDC at SS   setup +730.8 ps, hold +33.8 ps
-netlist with supplies                   377 ports with ``VDD`` and ``VSS``, 78,722 cells as
+netlist, SPEF and ``func`` SDC at SS    setup +2.5 ps, hold +8.8 ps
+netlist, SPEF and ``shift`` SDC at SS   setup +663.4 ps, hold +33.0 ps
+netlist with supplies                   377 ports with ``VDD`` and ``VSS``, 78,024 cells as
                                         in the netlist without them
 ======================================= ===================================================
 
 The read-back times SS only. The SDC views place the port budgets on the
 register nearest the mean arrival at SS and FF together, while sign-off
 places them at each corner alone, so their slacks can differ slightly from
-those in `Timing inside the block`_. F10's SDC views name
-``u_lane0/u_stage7/q[312]$_DFF_P_/CLK`` for ``clk`` and
-``u_ahb/u_write_data/q[11]$_DFF_P_/CLK`` for ``hclk``.
+those in `Timing inside the block`_. Each mode's SDC view names its own
+reference pins. In F11's views, the ``func`` SDC names
+``u_sorter/gen_level[2].gen_register.u_entries/q[168]$_DFF_P_/CLK`` for
+``clk`` and ``u_ahb/u_commit_copy/q[2]$_DFF_P_/CLK`` for ``hclk``, and the
+``shift`` SDC names ``u_link/word_data[96]$_DFF_P_/CLK`` for ``clk`` and
+``_116373_/CLK`` for ``hclk``.
 
 The platform's extraction rules hold a single process corner, so one SPEF
 serves every timing corner. The corners of the Liberty are those of the
@@ -108,8 +108,8 @@ Outline and pins
 The outline is fixed by ``flow/floorplan.tcl``. The core is 3,676 sites by
 585 rows (198.504 x 157.950 um), and a margin of 2.160 um on every side
 holds the pins and nothing else. The die is therefore 202.824 x 162.270 um
-(32,912.3 um2, 1.2499 wide to 1 tall). These sizes were read from F10's ECO
-database.
+(32,912.3 um2, 1.2499 wide to 1 tall). These sizes were read from F11's
+final database.
 
 Horizontal pins are on M4 and vertical pins on M5, at least two tracks apart,
 in the order listed below. The floorplan script confines each group to a
@@ -121,7 +121,7 @@ group the bits stand in index order, rising with the coordinate. The LEF
 gives the exact pin shapes. Release 1.0 placed the bits of each group in
 another order, so every pin position is to be taken from the LEF of the
 build whose GDS the top uses. The pin counts and centres below were read
-from F10's ECO database, and the regions are set by the floorplan script.
+from F11's final database, and the regions are set by the floorplan script.
 
 ====== ===== ===================================================== ====== ================ ================
 edge   layer ports                                                 pins   region           pin centres
@@ -155,10 +155,10 @@ Routing over the block
 
 Inside the block, M1 carries the cells and, with M2, their supply rails.
 Signals route on M2 to M7, and M5 to M7 also carry grid straps. M8 and M9
-carry only the block's grid. The ECO database of run F10 holds 524,201 um
+carry only the block's grid. The final database of run F11 holds 523,458 um
 of signal and clock wire on M2 to M7 and none on M8 or M9. The flow steers
 clocks to M4 to M7 at global routing, but the detailed router still places
-14.2 mm of the 31.4 mm of clock wire on M2 and M3, where nine pieces in ten
+14.5 mm of the 32.2 mm of clock wire on M2 and M3, where nine pieces in ten
 are shorter than 1.4 um.
 
 The abstract obstructs M1 to M8 over the whole die. M9 holds only the
@@ -174,7 +174,7 @@ Power
 M9 straps, 1.6 um wide and 20 um apart, running from y = 2.151 to 160.119 um.
 The first ``VSS`` strap spans x = 5.36 to 6.96 um and the first ``VDD`` strap
 x = 8.56 to 10.16 um, so each pair stands 1.6 um apart. These pin shapes
-were read from F10's ECO database. The M8 straps beneath them have the same
+were read from F11's final database. The M8 straps beneath them have the same
 width and pitch and run horizontally. They are not pins.
 The lower straps and the SRAM grids are described in :doc:`specification`,
 section Floorplan.
@@ -191,18 +191,17 @@ signed-off periods. The activity comes from a simulation without cell
 delays, so glitch power is left out. The SRAMs are taken at the power of
 their Liberty view plus 1.5 mW each, the specification's SRAM figure for IR
 drop, which the sign-off configuration adds to every SRAM instance, so the
-block's power is an estimate. F10's sign-off of the ECO database, with the
-workload of the patched testbench (idle pattern 1 in 16, 7,018.7 ns), gave
-these figures, which equal release 1.1's to 0.01 mW.
+block's power is an estimate. F11's sign-off, with the workload of the
+testbench (idle pattern 1 in 16, 7,018.7 ns), gave these figures.
 
 ================================= ==================
 part                              power at TT
 ================================= ==================
 SRAMs, six                        26.93 mW, estimate
-clock network and clock gates     4.42 mW
-registers                         1.72 mW
-other logic                       1.45 mW
-block                             34.52 mW, estimate
+clock network and clock gates     4.50 mW
+registers                         1.71 mW
+other logic                       1.44 mW
+block                             34.58 mW, estimate
 ================================= ==================
 
 Leakage is 1.01 mW of the total.
@@ -216,15 +215,15 @@ from its M9 pins to its cells, with every M9 pin shape held at the supply
 and each instance at its measured power. Drops at the two levels add, so
 the top's grid may drop only the remainder between its supply and the
 block's M9 pins. The drops are estimates, since they rest on the SRAM power.
-F10's sign-off of the ECO database gave these drops.
+F11's sign-off gave these drops.
 
 ===== ======================= ================================== ===========================
 rail  inside the block        worst cell (x, y in um)            left to the top (of 2.5%)
 ===== ======================= ================================== ===========================
-VDD   1.66% (11.6 mV)         ``clk_leaf_buffer_12``             0.84% (about 5.9 mV)
-                              (57.51, 2.43)
-VSS   1.59% (11.1 mV)         ``clkbuf_2_3_0_clk_trunk_2_regs``  0.91% (about 6.4 mV)
-                              (121.50, 102.06)
+VDD   1.79% (12.5 mV)         ``clkbuf_2_3_0_clk_trunk_2_regs``  0.71% (about 5.0 mV)
+                              (121.50, 97.47)
+VSS   2.08% (14.6 mV)         ``clkbuf_2_3_0_clk_trunk_2_regs``  0.42% (about 2.9 mV)
+                              (121.50, 97.20)
 ===== ======================= ================================== ===========================
 
 A strap that the top leaves unconnected, or feeds from one end only, raises
@@ -253,20 +252,22 @@ registers of ``clk`` sit behind clock gates (:doc:`specification`, section
 Clocking). The insertion delay below is the arrival of the rising edge at
 the clock pins of the registers (the SRAMs left out), midway between early
 and late, with each clock pin driven by a ``BUFx4_ASAP7_75t_R``. The means
-are F10's sign-off figures for the ECO database. The first and last
-registers were read in OpenSTA sessions of that database, one corner a
-session, with F10's extracted parasitics and the committed constraints; no
-committed script writes them.
+are F11's sign-off figures. The first and last registers were read in
+OpenSTA sessions of F11's final database (in OpenROAD), one corner a
+session, with the parasitics that F11's ``make final`` extracted from it
+(``build/flow/final_SS.spef``, which serves every corner) and the committed
+constraints. These sessions gave the same means to 0.1 ps. No committed
+script writes the first and last arrivals.
 
 ========= ====== ========== ========================
 clock     corner mean       registers, first to last
 ========= ====== ========== ========================
-``clk``   SS     325.8 ps   273.2 to 364.4 ps
-``clk``   TT     246.1 ps   208.4 to 274.2 ps
-``clk``   FF     201.6 ps   172.3 to 223.5 ps
-``hclk``  SS     177.7 ps   166.1 to 193.9 ps
-``hclk``  TT     130.2 ps   121.2 to 142.1 ps
-``hclk``  FF     104.6 ps   97.0 to 114.4 ps
+``clk``   SS     329.9 ps   279.7 to 365.9 ps
+``clk``   TT     249.3 ps   214.7 to 274.5 ps
+``clk``   FF     204.4 ps   176.8 to 224.9 ps
+``hclk``  SS     174.1 ps   165.2 to 189.3 ps
+``hclk``  TT     127.7 ps   121.1 to 138.9 ps
+``hclk``  FF     102.5 ps   97.2 to 111.4 ps
 ========= ====== ========== ========================
 
 The SDC counts every port budget from the mean arrival of the port's clock
@@ -287,11 +288,13 @@ arcs on both clock pins, which OpenROAD's clock tree synthesis reads for a
 macro unless it is run with ``-no_insertion_delay``. A top that clocks the
 block's pin together with its own registers moves the block's registers
 late by the mean insertion delay. At SS the result outputs then keep only
-about 54 ps of their 380 ps outside, and the inputs need about 326 ps of
+about 50 ps of their 380 ps outside, and the inputs need about 330 ps of
 hold delay. The block's insertion delay also scales between corners unlike
 the top's own tree (it shrinks by 38% from SS to FF for ``clk``), so a
 balance made at one corner leaves skew at the others, which the top times
-with the Liberty of each corner.
+with the Liberty of each corner. The insertion delay moves with every
+layout of the block, so the top balances its tree against the Liberty of
+the release whose GDS it uses.
 
 The budgets of the ``func`` mode are these (``constraints/func.sdc``).
 
@@ -352,36 +355,37 @@ Each arc runs from the clock pin, so it already contains the insertion delay
 to its register and the register's offset from the mean. The arcs contain no
 clock uncertainty and no OCV derate, which ``write_timing_model`` leaves
 out, so the top applies its own. Setup and hold values and clock-to-output
-delays are to be read from ``build/views-eco/melaleuca_ipt_SS.lib``,
+delays are to be read from ``build/views/melaleuca_ipt_SS.lib``,
 ``_TT.lib`` and ``_FF.lib``. The clock pins carry the following figures
-(rising edge) in F10's files, which are estimates like the files that hold
+(rising edge) in F11's files, which are estimates like the files that hold
 them.
 
 ======== ====== =============== ======================= =======================
 clock    corner pin capacitance ``min_clock_tree_path`` ``max_clock_tree_path``
 ======== ====== =============== ======================= =======================
-``clk``  SS     2.61 fF         256.5 ps                363.8 ps
-``clk``  TT     2.79 fF         197.3 ps                282.2 ps
-``clk``  FF     3.06 fF         164.1 ps                244.6 ps
-``hclk`` SS     14.90 fF        128.7 ps                161.9 ps
-``hclk`` TT     15.26 fF        99.7 ps                 124.4 ps
-``hclk`` FF     15.82 fF        83.0 ps                 103.7 ps
+``clk``  SS     2.76 fF         260.9 ps                364.5 ps
+``clk``  TT     2.94 fF         202.5 ps                273.9 ps
+``clk``  FF     3.21 fF         168.0 ps                235.3 ps
+``hclk`` SS     13.50 fF        129.6 ps                160.0 ps
+``hclk`` TT     13.86 fF        100.3 ps                122.3 ps
+``hclk`` FF     14.42 fF        83.6 ps                 101.3 ps
 ======== ====== =============== ======================= =======================
 
 These arcs count from an undriven clock pin, while the insertion delays
 above include the ``BUFx4_ASAP7_75t_R`` that the SDC puts on each clock pin.
-Measured in the same way with the clock pins undriven, the mean arrival at
-SS is 315.6 ps for ``clk`` and 144.5 ps for ``hclk``, so the driver adds
-about 10 ps to ``clk`` and about 33 ps to ``hclk``, because the ``hclk`` pin
-loads it about six times as heavily. The
+Measured in the same way with the clock pins undriven (in a session of F11's
+database at SS that reads the constraints as the Liberty views do), the mean
+arrival at SS is 319.2 ps for ``clk`` and 143.1 ps for ``hclk``, so the
+driver adds about 11 ps to ``clk`` and about 31 ps to ``hclk``, because the
+``hclk`` pin loads it about five times as heavily. The
 top's own driver and wire to each pin add to the Liberty's figures in the
 same way.
 
 Timing inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-F10's sign-off of the ECO database, with extracted parasitics, 5% OCV and
-the uncertainties above, gave these worst slacks in the ``func`` mode.
+F11's sign-off, with extracted parasitics, 5% OCV and the uncertainties
+above, gave these worst slacks in the ``func`` mode.
 The port offset is the largest distance of a register on a port path from
 its clock's mean arrival, which sign-off limits to 47.15 ps for ``clk`` and
 200 ps for ``hclk``.
@@ -389,16 +393,20 @@ its clock's mean arrival, which sign-off limits to 47.15 ps for ``clk`` and
 ====== ============ ========== ====================== =======================
 corner setup        hold       port offset, ``clk``   port offset, ``hclk``
 ====== ============ ========== ====================== =======================
-SS     +5.5 ps      +12.4 ps   36.6 ps                16.2 ps
-TT     +109.6 ps    +11.1 ps   26.4 ps                11.9 ps
-FF     +161.6 ps    +2.45 ps   21.5 ps                9.7 ps
+SS     +2.5 ps      +8.7 ps    42.5 ps                15.3 ps
+TT     +107.8 ps    +6.4 ps    30.6 ps                11.2 ps
+FF     +160.6 ps    +2.42 ps   24.1 ps                8.9 ps
 ====== ============ ========== ====================== =======================
 
 Timing sessions of the same database with its extracted parasitics, one
-corner a session, name the worst paths. The worst setup path at SS runs from ``u_buf_b/fresh`` to
-``u_replay/u_check_data``. The worst hold path at FF runs from the port
-``scan_in[0]`` to the scan input of the reset synchronizer ``u_rst_sync``,
-so it depends on the 0 ps minimum input delay of that port.
+corner a session, name the worst paths, and sign-off names the same ones.
+The worst setup path at SS runs from ``u_buf_b/fresh`` to
+``u_replay/u_check_data``. The worst hold path at FF is a scan link inside
+lane 0, from ``u_lane0/u_stage10/q[8]`` to the scan input of
+``u_lane0/u_stage4_copies/q[98]``, whose clock arrives 43 ps later. At SS
+the worst hold path runs from the port ``scan_in[12]`` to the scan input of
+a register in ``u_lane1/u_lr_table/u_hold``, so it depends on the 0 ps
+minimum input delay of that port.
 
 Resets
 ------
@@ -434,12 +442,13 @@ the testbench applies resets of one and two cycles across table accesses.
 At power-up both resets must be low together with both clocks running, since
 the synchronizers between the domains are cleared by neither reset and take
 their state from registers that are. The project's four-state simulation
-of the final netlist (``make eco-own`` for release 1.2) holds ``rst_n`` low
+of the final netlist (``make own-checks``, target ``own-x-after-reset``)
+holds ``rst_n`` low
 for 24 ``clk`` cycles and ``hresetn`` for 6 ``hclk`` cycles, and requires
 every control output (``trk_ovf_event``, ``trk_ovf_cone``, ``res_valid``,
 ``ahb_readyout`` and ``ahb_resp``) to stay known for the 96 cycles observed
-afterwards. It passed on the release 1.2 netlist in F10. Shorter power-up
-resets have not been simulated.
+afterwards. It passed on the netlist of F11's final database. Shorter
+power-up resets have not been simulated.
 
 No port accepts a transfer while the logic behind it is in reset. The
 overflow strobes and ``res_valid`` stay low while the ``clk`` domain is in
@@ -509,7 +518,7 @@ differ by at most one register, and each slice runs up and back so that both
 of its ends lie at the south edge. No chain ends on the first stage of a
 synchronizer. ``SDFH`` has only an inverted output, and the chains hold no
 other inverter, so a chain of odd length delivers at ``scan_out`` the
-complement of the bits shifted in. The chains of F10's ECO database are
+complement of the bits shifted in. The chains of F11's final database are
 these, traced from each ``scan_in`` to its ``scan_out``.
 
 ===================================== ======== ========= =====================
@@ -521,13 +530,14 @@ chains                                clock    registers ``scan_out``
 ===================================== ======== ========= =====================
 
 The 16 chains hold all 8,849 registers. The scan shift simulation of the
-release 1.2 netlist in F10 (``make eco-own``) shifted 628 cycles at 5.0 ns
+netlist of F11's final database (``make own-checks``, target
+``own-scan-shift``) shifted 628 cycles at 5.0 ns
 (the longest chain and 64 more) through every chain, and each chain
 delivered its pattern after as many cycles as it has registers, with the
 polarity above.
 
-Shifting is timed by the ``shift`` mode at 5.0 ns, in which F10's sign-off
-of the ECO database found setup +730.8 ps at SS and hold +2.45 ps at FF. Since
+Shifting is timed by the ``shift`` mode at 5.0 ns, in which F11's sign-off
+found setup +663.4 ps at SS and hold +2.42 ps at FF. Since
 ``scan_mode`` is not read, capture is the functional logic and is timed by
 the ``func`` mode.
 
@@ -536,11 +546,6 @@ Estimates and open items
 
 The following figures and views rest on an estimate, or were not checked.
 
-* The router's own check of F10's ECO database (``eco/check.tcl``) found
-  10 markers within two of the nets routed again (metal spacing on M3, and
-  end-of-line keepout on M2 and M3), none between two nets. Markers of the
-  same kind lie within untouched nets of release 1.1, and sign-off's DRC
-  and routing checks pass on both databases.
 * The SRAM macros have a typical Liberty view only (218 ps clock to output
   in the kit's view), which every corner reads. Every Liberty view of the
   block, and every slack inside the block on a path through an SRAM, is an
@@ -551,7 +556,8 @@ The following figures and views rest on an estimate, or were not checked.
   so the GDS holds empty cells of their names, and LVS takes them from their
   LEF. The top's DRC and LVS see them the same way. The kit has no LVS deck,
   so LVS traces the GDS's metal and vias to the cells' pins and extracts no
-  device. The sign-off DRC deck runs on a sample of the die's windows.
+  device. The sign-off DRC deck runs on a sample of the die's windows (72
+  of 357 in F11).
 * The SRAMs are simulated with the project's own models in ``sim/``, because
   the kit's models are stubs or OR their writes.
 * Timed alone, with the Liberty's port figures, the top sees none of the
